@@ -1,0 +1,333 @@
+Plan
+====
+
+The ``lpm`` block is the shared IPv6 longest-prefix-match unit of a switch ASIC. One block serves four pipe ports,
+and the chip carries two of them. It is one flat block on ASAP7 with a 1.0 GHz core clock ``clk`` and a 100 MHz
+register ring clock ``ring_clk``, and it holds twenty fakeram_256x128 macros: sixteen bucket SRAMs with 8,192 entries
+and four copies of a presence filter. The algorithm follows "Content-Based Route Lookup using CAMs" (Section III),
+with the CAMs replaced by hashed SRAM buckets. What is seen at the ports and registers is specified in the interface
+document, which this plan does not repeat.
+
+Function
+--------
+
+A lookup compares block 0 of the key with the sixteen-entry ternary table in flip-flops, reads one word of its own
+filter copy to find the candidate bins, and sends one probe for each candidate bin to the slice that owns the bin. A
+probe carries the row, the fingerprint and the next key block. The slice reads the bucket, compares both entries and
+returns one result. The port's merge unit keeps the highest bin that hit and, failing that, the ternary result, and
+returns the responses in request order.
+
+The seven hashes are linear in the key bits, so each hash bit is an XOR tree of key bits with a constant from the
+initial CRC state. A chain of seven CRC updates would be about 35 gate levels deep. The XOR trees are at most 112
+inputs wide, about seven XOR2 levels, and are split over two pipeline stages.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a request is accepted, and cycle n is the n-th cycle after the accepting edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work, and the register loaded at the end of the cycle
+   * - 0
+     - port
+     - request accepted into the request register, lookup number taken from the reorder buffer
+   * - 1
+     - port, filter, ternary
+     - filter row and bit at the filter SRAM; hash stage 1; block 0 to the ternary table's input register
+   * - 2
+     - port, filter, ternary
+     - filter word selected to seven candidate bits; hash stage 2 into the issue register; ternary compare
+   * - 3
+     - port
+     - up to two probes chosen, credits taken, probe lane registers loaded; ternary result to the merge unit
+   * - 4
+     - probe crossbar, slice
+     - probe written into the port's queue in the slice
+   * - 5
+     - slice
+     - sub-bank arbitration, SRAM address captured, probe fields into the compare register
+   * - 6
+     - slice
+     - bucket read, entry compare, result into the slice's return register
+   * - 7
+     - return crossbar
+     - result captured in the port's return lane register
+   * - 8
+     - merge
+     - reorder buffer updated; a completed head goes to the response register
+   * - 9
+     - port
+     - ``pP_rsp_valid`` high
+
+The compare works straight on the SRAM output in cycle 6. The fakeram access time is 218 ps (240 ps with the 10%
+derate of its typical-only view), which leaves about 600 ps for the sub-bank select, the two entry compares and the
+return register. A register on the read data would add a cycle to every lookup, and with it the worst lookup alone
+would take 16 cycles against the limit of 15.
+
+Probe queues and credits
+------------------------
+
+Each slice holds one probe queue for each port, a FIFO of ``QUEUE_DEPTH`` = 8 probes that may target any of the
+slice's four sub-banks. A port issues into a queue only against a credit, so a probe is never refused. The port holds
+eight credits for each slice, takes one for each probe it issues there, and gets one back in the cycle after the
+slice's credit-return register shows a grant.
+
+Each queue is served in order, one probe per cycle at most. A sub-bank grants, round-robin, one of the ports whose
+queue head targets it, and every port whose queue head names the same row is granted in the same read. This serves
+one destination sent on all four ports with one read. Because a queue grants at most once per cycle and every grant
+has the same fixed latency, each slice produces at most one result per port per cycle. The result goes to a return
+register that the port's return lane takes in the next cycle, every cycle, with no back-pressure. A result therefore
+never waits and is never lost, and a slice needs no result storage beyond the return register.
+
+The credit loop is four cycles: a probe issued in cycle 3 is granted in cycle 5 at the earliest, the credit returns
+to the port in cycle 6 and can be used again in cycle 7. A port issues at most one probe per cycle on average and at
+most two in one cycle, so four credits carry its full rate into one slice. The other four cover queuing behind other
+ports. One key repeated on one port at full rate, with both of its candidate bins on one sub-bank, therefore keeps
+that sub-bank busy every cycle and still gets 500 lookups per 1,000 cycles.
+
+A queue that waits on a busy sub-bank also holds back its probes for the other three sub-banks. This costs latency
+under contention and is the price of serving the queue in order.
+
+Issue order and latency
+-----------------------
+
+The issue register holds one lookup. Its candidate bins are issued from the highest downwards, two per cycle, each
+against a credit of its slice. A lookup with k candidate bins leaves the issue register after ceil(k / 2) cycles when
+credits are available, and the next lookup then moves up.
+
+A probe issued in cycle c is granted in cycle c + 2 at the earliest, and the response follows four cycles after the
+last grant. A lookup alone with k candidate bins on one slice issues in cycles 3 to 2 + ceil(k / 2) and is granted in
+cycles 5 to 4 + k, one per cycle, so it answers in cycle 8 + k. The worst lookup alone has seven candidate bins on one
+slice and answers in cycle 15, which meets the requirement's limit of 15 with no margin. Under the reset owner map the
+four high bins share slice 3 and are issued first, so a seven-bin lookup is granted by cycle 8 and answers in cycle 12.
+
+Sustained rate
+--------------
+
+At one lookup every second cycle with at most two candidate bins, each port issues at most one probe per cycle. The
+sixteen sub-banks then see four probes per cycle, one read in four. A slice serves one probe of each port per cycle,
+so one port's full rate into one slice fits as well.
+
+Where every port's lookups probe two bins of one slice with different rows, the slice must serve eight probes every
+second cycle with four reads per cycle. Four sub-banks do that only when the rows spread evenly over them. The bench
+measures this case and the figure is recorded in runs/. The reset owner map keeps bins 0, 1 and 2, where most routes
+lie, on separate slices.
+
+Capacity
+--------
+
+A bin lives in one slice of 1,024 buckets with two entries each, and each prefix has exactly one possible bucket.
+With random heads, the expected number of buckets that a third prefix reaches is about n^3 / (6 x 1024^2) for n
+prefixes, so the first refused insert comes at about 185 prefixes of one bin in one slice, 9% of its 2,048 entries.
+The share refused grows with the load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - prefixes offered to one slice
+     - stored
+     - refused
+   * - 512
+     - 495
+     - 17 (3%)
+   * - 1,024
+     - 918
+     - 106 (10%)
+   * - 2,048
+     - 1,494
+     - 554 (27%)
+
+The figures are Poisson estimates for uniform heads. Refused prefixes are the route manager's to place. The block has
+no overflow store, so a refused prefix must be held in software, covered by a shorter stored prefix, or moved by
+changing the owner map of its bin. Integration sizes route tables from the refusal figures, not from the 8,192
+entries.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - count
+     - contents
+   * - ``lpm_port``
+     - 4
+     - request register, pacing and ``pP_req_ready``, filter read, issue register, credits, probe lane registers
+   * - ``lpm_hash``
+     - 4
+     - the seven hashes in two XOR stages
+   * - ``lpm_filter``
+     - 4
+     - one filter SRAM, the seven 16-to-1 selects, table writes and reads
+   * - ``lpm_ternary``
+     - 1
+     - sixteen entries and four compare ports
+   * - ``lpm_probe_xbar``
+     - 1
+     - eight probe lanes decoded to four slices
+   * - ``lpm_slice``
+     - 4
+     - four sub-banks with their SRAMs, four probe queues, four row arbiters, four entry compares, four return
+       registers
+   * - ``lpm_return_xbar``
+     - 1
+     - sixteen return lane registers, four for each port
+   * - ``lpm_merge``
+     - 4
+     - reorder buffer of ``LOOKUPS_IN_FLIGHT`` entries, four results per cycle, response register
+   * - ``lpm_ring_node``
+     - 1
+     - ring frames in the ``ring_clk`` domain and its side of the handshake
+   * - ``lpm_regs``
+     - 1
+     - the core side of the handshake, control, owner map, staging registers, table command and clear engine
+   * - ``lpm_sram``
+     - 20
+     - wrapper of fakeram_256x128
+   * - ``lpm_clock_gate``
+     - many
+     - wrapper of ICGx1_ASAP7_75t_R with ``scan_en`` on the test enable
+   * - ``lpm_sync``
+     - 5
+     - two-flop synchronizer, with an asynchronous clear for the resets
+
+Unit connections
+~~~~~~~~~~~~~~~~
+
+The shared types are in ``lpm_pkg``. Every core unit takes the synchronized core reset and registers its own copy.
+
+Port and merge
+   At acceptance the port takes the merge unit's ``next_lookup`` as the lookup number and passes the tag. The merge
+   unit allocates reorder buffer entries in order, so the lookup number is its tail index. When a lookup enters the
+   issue register the port sends the merge unit its lookup number and candidate count. The merge unit raises
+   ``space`` from a flip-flop while fewer than ``LOOKUPS_IN_FLIGHT`` lookups of the port are between acceptance and
+   the response transfer, counting the acceptance in progress.
+
+Port and ternary
+   In the first cycle of a lookup in the request register, the port sends its lookup number and key block 0. The
+   ternary unit registers them, compares in the next cycle, and sends the lookup number with hit, length and next
+   hop to the port's merge unit one cycle later. Every lookup gets exactly one ternary result.
+
+Port and filter
+   The port presents the filter row and bit for one cycle. The filter returns the seven candidate bits in the next
+   cycle. Filter reads have priority over table accesses.
+
+Port, probe crossbar and slices
+   Each port has two lanes. A lane carries a valid bit, the slice and a ``probe_t``. The crossbar decodes the slice, so
+   each slice sees up to two writes per port and cycle. Each slice returns a credit bit for each port, one cycle after
+   a grant of that port.
+
+Slices, return crossbar and merge
+   Each slice drives a return register for each port (valid and ``result_t``). The return crossbar registers all
+   sixteen in the next cycle, and the merge unit applies the four of its port in the cycle after.
+
+Register block and tables
+   A table access is a ``table_request_t`` held with ``table_valid`` until done. Each target (the four slices, the
+   four filters and the ternary unit) performs its part once, raises its done bit for one cycle and drives the read
+   word with it. A bucket access is done by its slice, a filter write by all four filters, a filter read by the named
+   copy and a ternary access by the ternary unit. The clear engine drives ``clear_valid`` and ``clear_row`` to every
+   SRAM unit and the ternary unit for 256 cycles.
+
+Ring node and register block
+   The ring node loads ``ring_address``, ``ring_write`` and ``ring_write_data`` one ring cycle before it raises
+   ``ring_request`` and holds them until ``core_ack`` has fallen. The register block holds ``core_read_data`` and
+   ``core_status`` from before ``core_ack`` rises until ``ring_request`` falls. ``core_ready`` is high while the
+   core is out of reset and not clearing. Each level crosses through an ``lpm_sync``.
+
+Merge
+~~~~~
+
+A lookup's probes each return one result, so a lookup is complete when its ternary result and candidate count have
+arrived and as many bin results as candidates. A higher bin always beats a lower one, and a bucket returns at most one
+hit, so the merge keeps only the highest bin that hit with its tail length and next hop. Up to four results for one
+lookup can arrive in one cycle. When the head entry completes in a cycle, the response register is loaded at the end
+of that cycle if it is free or being taken.
+
+Register ring and crossing
+--------------------------
+
+The ring node removes requests for its node number and starts the access at once if it is idle. A second request for
+it while an access is in progress, or while a response waits for an empty slot, becomes a busy response in its own
+slot. An access goes to the core only while the synchronized ``core_ready`` is high. Otherwise it is answered with
+error at once, and if ``core_ready`` falls while the node waits for ``core_ack``, the node drops ``ring_request`` and
+answers with error. The node raises a new request only after it has seen ``core_ack`` low.
+
+The crossing uses a four-phase handshake, each level through a two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+     - bound
+   * - ``ring_request``, ring to core
+     - synchronizer
+     - 1.0 ns, one ``clk`` period
+   * - ``ring_address``, ``ring_write``, ``ring_write_data``, ring to core
+     - held from one ring cycle before the request until the acknowledge falls
+     - 10 ns
+   * - ``core_ack``, ``core_ready``, core to ring
+     - synchronizer
+     - 10 ns, one ``ring_clk`` period
+   * - ``core_read_data``, ``core_status``, core to ring
+     - held from one ``clk`` cycle before the acknowledge until the request falls
+     - 10 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - reset synchronizer
+     - asynchronous assertion, synchronized release
+
+The address and data are stable for one ring cycle, 10 ns, before the request rises, and the core reads them at
+least two ``clk`` cycles after that. A bound of 10 ns therefore keeps them settled when they are sampled. The read data
+is stable from one ``clk`` cycle before the acknowledge rises, and the ring node samples it at least two ring cycles
+later, so a bound of 10 ns leaves 10 ns of margin. The synchronizer inputs are bounded to one period of the receiving
+clock to keep the first stage's settling time.
+
+Clocks, resets and test
+-----------------------
+
+Both resets are asserted asynchronously and released through two flip-flops in their own domain. The synchronized
+core reset is registered once more in every unit, so that no net drives the whole block in one cycle, and every unit
+leaves reset after the third ``clk`` edge with ``rst_n`` high. The clear engine then writes rows 0 to 255 at edges 4
+to 259, raises ``core_ready`` at edge 259, and the ports raise ``pP_req_ready`` at edge 260. Only control flip-flops
+are reset. Data flip-flops (queue entries, probe fields, reorder buffer contents, staging registers) are not, and no
+output depends on them before they are written.
+
+Clock gates are ``lpm_clock_gate`` instances on register groups with a common enable: probe queue entries, compare
+registers, reorder buffer entries, the issue register, staging and table registers and ternary entries. ``scan_en``
+drives the test enable of every gate.
+
+The SRAM clock pins hang on their own branch of the core clock tree, about 60 ps ahead of the registers that drive
+them, so that their 50 ps input hold needs no delay buffers on the 2,760 SRAM inputs while the read path gains the
+same time.
+
+Scan uses sixteen chains, stitched by placement order after global placement. The ring-domain flip-flops form chains
+of their own, and no chain ends on a synchronizer's first stage. In mode ``shift`` both clocks run at 100 MHz with
+``scan_en`` high.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is 1.4 to 1, and a notch at the north-east corner, 40% of the width and half the
+height, is kept free of rows, cells and routing for the neighbouring packet-modification block. The L's area is 80% of
+the box. The first synthesis sets the outline from 53% starting utilization counting macros.
+
+The macros stand in face-to-face pairs, pin edges facing a shared channel of about 12 um and backs abutting the next
+pair. Slices 0 and 1 stand along the north edge of the west part, and slices 2 and 3 with the four filters stand in a
+row under the notch, from the east edge westward past the inner corner, with the filters at its west end, closest to
+their ports. The corridor between the two rows, next to the inner corner, holds the crossbars, the ternary table and
+the register block, because every port and every slice meets there. Port front ends sit at their pin edges. The ring
+node and the test pins sit at the north-west corner.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps, M7 straps where the vias to M8 need them, and an M8 and M9 mesh.
+M5 straps over each macro reach its M4 supply pins. Signals use M1 to M7.
+
+Verification
+------------
+
+The reference model in model/ implements the interface document. The self-checking testbench in tb/ is written from
+the interface document alone and compares every response with the model.
