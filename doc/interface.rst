@@ -2,8 +2,8 @@ Interface
 =========
 
 The ``lpm`` block answers longest-prefix-match lookups of 128-bit IPv6 destination keys for four pipe ports. Each
-lookup returns the length and the 16-bit next-hop index of the longest stored prefix that matches the key. Tables are
-written and read over a register ring. This document gives everything that is seen at the ports and registers, and
+lookup returns the length and the 16-bit next-hop index of the longest stored prefix that matches the key, under the
+hashed match rules below. Tables are written and read over a register ring. This document gives everything that is seen at the ports and registers, and
 is the reference for the testbench and the reference model.
 
 Ports
@@ -110,7 +110,8 @@ asynchronous to ``clk``. ``P`` stands for the port number, 0 to 3.
 
 Both lookup directions use valid and ready. A transfer takes place at a rising edge of ``clk`` at which valid and ready
 are both high. A request or response that is presented is held unchanged until it is taken. ``pP_req_ready`` and
-``pP_rsp_valid`` come straight from flip-flops.
+``pP_rsp_valid`` come from flip-flops. The response fields are 0 while ``pP_rsp_valid`` is low, and
+``ring_out_data`` is 0 while ``ring_out_valid`` is low.
 
 Lookup function
 ---------------
@@ -149,8 +150,8 @@ H(b) is the state after 16(b + 1) bits. Its bits are used as follows.
    * - 7:0
      - row within the sub-bank
 
-For example, H(0) of an all-zero key is the CRC state after 16 zero bits from 0xFFFFFFFF. The reference model
-computes each hash by this bit loop.
+For example, H(0) of an all-zero key is 0xB4117970 (fingerprint 0x2D045E, sub-bank 1, row 0x70), and H(6) of it is
+0x70132991. The reference model computes each hash by this bit loop.
 
 Bucket entries
 ~~~~~~~~~~~~~~
@@ -185,6 +186,12 @@ fingerprint H(b)[31:10]. For a key, entry E of that bucket hits when all of thes
 
 When both entries hit, the one with the longer tail length wins, and entry 0 wins a tie. The matched length is
 16(b + 1) + tail length. Note that several bins can share a slice, which is why the bin is stored in the entry.
+Entry bits 63:62 are stored and read back as written, and lookups ignore them.
+
+Every prefix of bin b with the same head uses the same bucket, so at most two prefixes of one bin can share a head
+(for example two /64 routes under one /48). Heads longer than 32 bits (bins 2 to 6) can have equal hashes H(b), and
+a key whose head differs from a stored prefix's head only in such a way hits that prefix. The result is defined by
+these match rules, not by a full comparison of the head.
 
 Ternary table
 ~~~~~~~~~~~~~
@@ -197,7 +204,8 @@ a tie.
 Presence filter
 ~~~~~~~~~~~~~~~
 
-The filter has 256 words of 128 bits. Word bits 16b + 15 to 16b hold the slice of bin b, and bits 127:112 are unused.
+The filter has 256 words of 128 bits. Word bits 16b + 15 to 16b hold the field of bin b. Bits 127:112 are stored
+and read back as written, and lookups ignore them.
 For block 0 of the key (``f`` = key[127:112]) the filter position is:
 
 .. list-table::
@@ -249,15 +257,17 @@ Ordering and rate
 Responses of a port leave in the order in which its requests were accepted. Ports are independent.
 
 A port accepts at most one request every second cycle: after an accepting edge, ``pP_req_ready`` is low at the next
-edge. ``pP_req_ready`` is also low while the core is in reset or clearing its tables, and while ``LOOKUPS_IN_FLIGHT``
-lookups of the port are between acceptance and the response transfer. With ``pP_rsp_ready`` held low, a port
+edge. ``pP_req_ready`` is also low while the core is in reset or clearing its tables, while the port's enable bit in
+``CONTROL`` is 0, while ``LOOKUPS_IN_FLIGHT`` lookups of the port are between acceptance and the response transfer,
+and while the port's front end holds a lookup that waits for the issue stage. With ``pP_rsp_ready`` held low, a port
 therefore accepts exactly ``LOOKUPS_IN_FLIGHT`` requests (16 in this build) and then holds ``pP_req_ready`` low.
 
 Each port sustains one lookup every second cycle (500 lookups per 1,000 cycles) for lookups with at most two
-candidate bins, when the responses are taken at once. This holds for any key stream on one port, for one key repeated
-on all four ports, and for random keys on all four ports. It does not hold where every port's lookups probe two bins
-of one slice whose rows differ, because one slice then serves up to eight probes every second cycle with four
-single-read sub-banks. The rate of that case is stated in the plan.
+candidate bins, when the responses are taken at once and no table access is made. This holds for any key stream on
+one port alone, for one key repeated on all four ports, and for keys on all four ports whose probes spread over the
+sub-banks. A sub-bank reads one row per cycle, and a read serves every port that waits for that row. The rate
+therefore falls where the ports together ask one sub-bank for more than one row per cycle on average. The plan's
+Sustained rate section gives the figures of these cases.
 
 Latency
 ~~~~~~~
@@ -285,7 +295,8 @@ taken at once:
      - 15
 
 A slice serves one probe of each port per cycle, so the probes of one lookup in one slice follow each other one cycle
-apart whatever their sub-banks. Probes of other lookups queued ahead add one cycle each.
+apart whatever their sub-banks. Probes of other lookups of the same port queued ahead add one cycle each, and probes
+of other ports on the same sub-bank with other rows can add up to three cycles each.
 
 Register ring
 -------------
@@ -325,21 +336,23 @@ The ring is a registered daisy chain with no back-pressure. At every rising edge
 At each edge the slot is handled as follows.
 
 1. A request whose node equals ``ring_node_id`` is removed. If the node is idle, the access starts and the slot
-   leaves empty. If the node already has an access in progress or a response waiting, the slot leaves carrying a busy
-   response to that request.
+   leaves empty. If the node is busy, the slot leaves carrying a busy response to that request. The node is busy
+   from the removal of a request until its response has left and the core's side of the handshake has returned to
+   idle, which takes up to three ring cycles after the response leaves.
 2. Any other frame, responses included, is forwarded unchanged, one ring cycle later.
 3. An empty slot carries this node's waiting response, if there is one, and otherwise leaves empty.
 
 A response has the request's kind plus 2, node ``ring_node_id``, the request's address and the status. An ok read
 response carries the register's value. The node handles one access at a time. When the core is idle, the response is
 waiting no later than eight ring cycles after its request was removed, and it is inserted in the first empty slot
-from then on.
+from then on. An error response for a core that is not ready is waiting at once and goes out the same way.
 
 Registers
 ~~~~~~~~~
 
-Core registers are 32 bits wide. An address not in the table, a write to a read-only register, or any access while
-the core is in reset or clearing its tables is answered with error status and has no effect.
+Core registers are 32 bits wide. An address not in the table, a table command that the next section refuses, or
+any access while the core is in reset or clearing its tables is answered with error status and has no effect. Writes
+to read-only fields are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +365,9 @@ the core is in reset or clearing its tables is answered with error status and ha
    * - 0x0000
      - ``CONTROL``
      - read, write
-     - see fields
-     - bit 0 ready (read only, 1 whenever the register can be read); bit 1 clear (write 1 to clear every table, reads
-       0); bits 12:8 ``LOOKUPS_IN_FLIGHT`` (read only); other bits read 0 and are ignored
+     - 0x0000000F
+     - bits 3:0 enable ports 3 to 0 (bit P for port P); bits 12:8 ``LOOKUPS_IN_FLIGHT`` (read only); other bits read
+       0
    * - 0x0001
      - ``OWNER_MAP``
      - read, write
@@ -368,10 +381,12 @@ the core is in reset or clearing its tables is answered with error status and ha
    * - 0x0004 to 0x0007
      - ``STAGE0`` to ``STAGE3``
      - read, write
-     - not reset
-     - the 128-bit staging word, ``STAGE0`` holding bits 31:0
+     - undefined
+     - the 128-bit staging word, ``STAGE0`` holding bits 31:0; a read before the first write or table read returns
+       an undefined value
 
-The reset owner map places bins 0, 1 and 2 on slices 0, 1 and 2 and bins 3 to 6 on slice 3.
+The reset owner map places bins 0, 1 and 2 on slices 0, 1 and 2 and bins 3 to 6 on slice 3. While a port's enable
+bit is 0 its ``pP_req_ready`` is low, and the lookups it has in flight complete.
 
 Table command
 ~~~~~~~~~~~~~
@@ -424,11 +439,9 @@ the next cycle outright, and the probes of that sub-bank wait one cycle.
 Clear
 ~~~~~
 
-After ``rst_n`` rises, and after a write of 1 to ``CONTROL`` bit 1, the core writes zero to every row of the
-sixteen bucket SRAMs and the four filter copies and clears every ternary valid bit. A clear takes 256 cycles. While it
-runs, ``pP_req_ready`` is low and ring accesses to the core are answered with error. A clear started from the ring
-lets lookups already in flight finish with whatever they read. The owner map is not changed by a clear, only by a
-reset.
+After ``rst_n`` rises, the core writes zero to every row of the sixteen bucket SRAMs and the four filter copies and
+clears every ternary valid bit. The clear takes 256 cycles, and no lookup is in flight during it. While it runs,
+``pP_req_ready`` is low and ring accesses to the core are answered with error.
 
 Outcomes of requests that meet
 ------------------------------
@@ -458,7 +471,7 @@ is as follows.
    * - two ring requests for this node
      - the second, arriving while the first is in progress or its response is waiting, is answered with busy
    * - the same key on all four ports
-     - the probes share one read of each bucket, and every port gets its own result
+     - every port gets its own result
 
 Resets
 ------
@@ -468,21 +481,27 @@ Both resets are asserted asynchronously and released through a two-flop synchron
 Core reset
 ~~~~~~~~~~
 
-While ``rst_n`` is low, ``pP_req_ready`` and ``pP_rsp_valid`` are low on every port. Every lookup in flight is
-dropped and never answered. Counting edge 1 as the first rising edge of ``clk`` at which ``rst_n`` is sampled high,
-the clear runs in the cycles up to edge 260, and ``pP_req_ready`` rises at edge 260, so the first request can be
-accepted at edge 261. The owner map returns to its reset value. The ring goes on forwarding frames during a core
-reset, and requests for this node are answered with error from three ring cycles after ``rst_n`` falls until three
-ring cycles after ``pP_req_ready`` rises. An access that was in progress in the core when ``rst_n`` fell is answered
-with error.
+The reset acts synchronously after its synchronizer. From the second rising edge of ``clk`` after ``rst_n`` falls
+until after reset, ``pP_req_ready`` and ``pP_rsp_valid`` are sampled low on every port. A request accepted at the
+first edge after the fall is dropped with every other lookup in flight, and none of them is answered. A response
+taken at that first edge has been delivered. Counting edge 1 as the first rising edge of ``clk`` at which ``rst_n`` is
+sampled high, the clear writes its rows at edges 4 to 259 and ``pP_req_ready`` rises at edge 260, so the first
+request can be accepted at edge 261. The owner map and ``CONTROL`` return to their reset values.
+
+The ring goes on forwarding frames during a core reset. A request for this node that arrives from three ring cycles
+after ``rst_n`` falls until ``pP_req_ready`` rises is answered with error. One that arrives five ring cycles or more
+after ``pP_req_ready`` rises is handled normally, and between those times either answer can come. An access that was
+in progress in the core when ``rst_n`` fell is answered with error.
 
 Ring reset
 ~~~~~~~~~~
 
-While ``ring_rst_n`` is low, ``ring_out_valid`` is low and every frame arriving is dropped. Counting edge 1 as the
-first rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high, frames arriving at edges 1 and 2 are still
-dropped and the frame arriving at edge 3 is the first handled. Frames in the ring and a waiting response are lost.
-Lookups go on. An access in progress in the core completes there, and its response is lost.
+From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, ``ring_out_valid`` is low and every frame
+arriving is dropped. Counting edge 1 as the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled
+high, frames arriving at edges 1 and 2 are still dropped and the frame arriving at edge 3 is the first handled by the
+rules above, and answered normally when the core is ready. Frames in the ring and a waiting response are lost.
+Lookups go on. An access in progress in the core completes there or not, so a write in progress may or may not take
+effect, and its response is lost.
 
 Scan
 ----

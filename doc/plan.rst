@@ -112,18 +112,40 @@ At one lookup every second cycle with at most two candidate bins, each port issu
 sixteen sub-banks then see four probes per cycle, one read in four. A slice serves one probe of each port per cycle,
 so one port's full rate into one slice fits as well.
 
-Where every port's lookups probe two bins of one slice with different rows, the slice must serve eight probes every
-second cycle with four reads per cycle. Four sub-banks do that only when the rows spread evenly over them. The bench
-measures this case and the figure is recorded in runs/. The reset owner map keeps bins 0, 1 and 2, where most routes
-lie, on separate slices.
+A sub-bank reads one row per cycle, and one read serves every port whose queue head names that row. The rate falls
+wherever the ports together ask one sub-bank for more than one distinct row per cycle on average, which no queue
+depth can mend. These are the cases, with the rate of each port derived from the sub-bank's one read per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - lookups per 1,000 cycles and port
+   * - one key on one port, any bins
+     - 500
+   * - one key on all four ports
+     - 500
+   * - four ports, each its own key with one bin, all on one sub-bank with different rows
+     - 250
+   * - four ports, each its own key with two bins on one sub-bank
+     - 125
+   * - four ports, random keys whose two bins share one slice
+     - about 330
+
+In the last case the slice must serve eight probes every second cycle, one per sub-bank and cycle on average, so the
+sub-banks would have to be busy every cycle. In-order queues then lose further cycles when a queue head waits on a
+busy sub-bank. The bench measures this case and the figure is recorded in runs/. With seven bins on four slices, some
+slice always owns two bins, so this is a limit of the owner-map scheme rather than of one owner map. The reset owner
+map keeps bins 0, 1 and 2, where most routes lie, on separate slices.
 
 Capacity
 --------
 
-A bin lives in one slice of 1,024 buckets with two entries each, and each prefix has exactly one possible bucket.
-With random heads, the expected number of buckets that a third prefix reaches is about n^3 / (6 x 1024^2) for n
-prefixes, so the first refused insert comes at about 185 prefixes of one bin in one slice, 9% of its 2,048 entries.
-The share refused grows with the load.
+A slice has 1,024 buckets with two entries each, shared by every bin that it owns, and each prefix has exactly one
+possible bucket. Every prefix of one bin with the same head uses the same bucket, so at most two prefixes of one bin
+can share a head. For prefixes with distinct random heads, the expected number of buckets that a third prefix reaches
+is about n^3 / (6 x 1024^2) for n prefixes on one slice, so the first refused insert comes at about 185 prefixes on a
+slice, 9% of its 2,048 entries. The share refused grows with the load.
 
 .. list-table::
    :header-rows: 1
@@ -141,10 +163,11 @@ The share refused grows with the load.
      - 1,494
      - 554 (27%)
 
-The figures are Poisson estimates for uniform heads. Refused prefixes are the route manager's to place. The block has
-no overflow store, so a refused prefix must be held in software, covered by a shorter stored prefix, or moved by
-changing the owner map of its bin. Integration sizes route tables from the refusal figures, not from the 8,192
-entries.
+The figures are Poisson estimates for distinct uniform heads. Real tables, in which many prefixes share a head,
+fill single buckets sooner. Refused prefixes are the route manager's to place. The block has no overflow store, so a
+refused prefix must be held in software or covered by a shorter stored prefix. Moving its bin to another slice through
+the owner map helps only where the new slice has room in the same buckets. The usable capacity is therefore well
+below the 8,192 entries, and integration must not size route tables from that figure.
 
 Units
 -----
@@ -281,11 +304,14 @@ The crossing uses a four-phase handshake, each level through a two-flop synchron
      - reset synchronizer
      - asynchronous assertion, synchronized release
 
-The address and data are stable for one ring cycle, 10 ns, before the request rises, and the core reads them at
-least two ``clk`` cycles after that. A bound of 10 ns therefore keeps them settled when they are sampled. The read data
-is stable from one ``clk`` cycle before the acknowledge rises, and the ring node samples it at least two ring cycles
-later, so a bound of 10 ns leaves 10 ns of margin. The synchronizer inputs are bounded to one period of the receiving
-clock to keep the first stage's settling time.
+The address and data are launched one ring cycle, 10 ns, before the request, and the core uses them two ``clk``
+cycles after the request reaches its synchronizer. With a bound of 10 ns they have settled when the request arrives,
+which leaves 2 ns of margin. The read data is launched one ``clk`` cycle before the acknowledge, and the ring node
+samples it in the cycle that its synchronized acknowledge is first high, at least one ring cycle after the
+acknowledge arrives. A bound of 10 ns leaves at least 1 ns of margin. The synchronizer inputs are bounded to one
+period of the receiving clock to keep the first stage's settling time. A core reset that arrives while the node
+waits for the acknowledge is seen through ``core_ready`` within three ring cycles, 30 ns, far inside the 260 ns clear,
+so the core never performs a stale request after its reset.
 
 Clocks, resets and test
 -----------------------
@@ -293,9 +319,11 @@ Clocks, resets and test
 Both resets are asserted asynchronously and released through two flip-flops in their own domain. The synchronized
 core reset is registered once more in every unit, so that no net drives the whole block in one cycle, and every unit
 leaves reset after the third ``clk`` edge with ``rst_n`` high. The clear engine then writes rows 0 to 255 at edges 4
-to 259, raises ``core_ready`` at edge 259, and the ports raise ``pP_req_ready`` at edge 260. Only control flip-flops
-are reset. Data flip-flops (queue entries, probe fields, reorder buffer contents, staging registers) are not, and no
-output depends on them before they are written.
+to 259, raises ``core_ready`` at edge 259, and the ports raise ``pP_req_ready`` at edge 260. The flip-flops of
+``pP_req_ready`` and ``pP_rsp_valid`` take the synchronized reset directly rather than the unit's copy, so that they
+are low from the second edge after ``rst_n`` falls. Only control flip-flops are reset. Data flip-flops (queue
+entries, probe fields, reorder buffer contents, staging registers) are not. The response fields and
+``ring_out_data`` are gated to 0 while their valid bit is low, so that no output shows an unwritten flip-flop.
 
 Clock gates are ``lpm_clock_gate`` instances on register groups with a common enable: probe queue entries, compare
 registers, reorder buffer entries, the issue register, staging and table registers and ternary entries. ``scan_en``
