@@ -337,8 +337,8 @@ At each edge the slot is handled as follows.
 
 1. A request whose node equals ``ring_node_id`` is removed. If the node is idle, the access starts and the slot
    leaves empty. If the node is busy, the slot leaves carrying a busy response to that request. The node is busy
-   from the removal of a request until its response has left and the core's side of the handshake has returned to
-   idle, which takes up to three ring cycles after the response leaves.
+   from the removal of a request until its response has left. An access that starts before the core's side of the
+   previous handshake has returned to idle waits for it, up to three ring cycles.
 2. Any other frame, responses included, is forwarded unchanged, one ring cycle later.
 3. An empty slot carries this node's waiting response, if there is one, and otherwise leaves empty.
 
