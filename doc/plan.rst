@@ -19,7 +19,9 @@ returns the responses in request order.
 
 The seven hashes are linear in the key bits, so each hash bit is an XOR tree of key bits with a constant from the
 initial CRC state. A chain of seven CRC updates would be about 35 gate levels deep. The XOR trees are at most 112
-inputs wide, about seven XOR2 levels, and are split over two pipeline stages.
+inputs wide, about seven XOR2 levels, and are split over two pipeline stages. Stage 1 registers the CRC state after
+blocks 0 to 3, and stage 2 extends it by blocks 4 to 6 into all seven hashes, reading the key from the request
+register, which holds the lookup until it moves into the issue register.
 
 Pipeline
 --------
@@ -63,7 +65,10 @@ Cycle 0 is the cycle in which a request is accepted, and cycle n is the n-th cyc
      - port
      - ``pP_rsp_valid`` high
 
-The compare works straight on the SRAM output in cycle 6. The fakeram access time is 218 ps (240 ps with the 10%
+The compare works straight on the SRAM output in cycle 6, and takes the probe's fields from its queue entry, which
+was popped at the grant. The entry cannot be written again before the end of cycle 6, because its credit reaches the
+port only in that cycle and a probe issued against it is written in cycle 8 at the earliest. This saves a
+48-bit compare register for each port and slice. The fakeram access time is 218 ps (240 ps with the 10%
 derate of its typical-only view), which leaves about 600 ps for the sub-bank select, the two entry compares and the
 return register. A register on the read data would add a cycle to every lookup, and with it the worst lookup alone
 would take 16 cycles against the limit of 15.
@@ -76,7 +81,9 @@ slice's four sub-banks. A port issues into a queue only against a credit, so a p
 eight credits for each slice, takes one for each probe it issues there, and gets one back in the cycle after the
 slice's credit-return register shows a grant.
 
-Each queue is served in order, one probe per cycle at most. A sub-bank grants, round-robin, one of the ports whose
+Each queue is served in order, one probe per cycle at most. A small register holds the sub-bank and row of each
+queue's head, loaded from the next entry or straight from a lane, so that arbitration does not wait for the entry
+select. A sub-bank grants, round-robin, one of the ports whose
 queue head targets it, and every port whose queue head names the same row is granted in the same read. This serves
 one destination sent on all four ports with one read. Because a queue grants at most once per cycle and every grant
 has the same fixed latency, each slice produces at most one result per port per cycle. The result goes to a return
@@ -266,8 +273,9 @@ Merge
 ~~~~~
 
 A lookup's probes each return one result, so a lookup is complete when its ternary result and candidate count have
-arrived and as many bin results as candidates. A higher bin always beats a lower one, and a bucket returns at most one
-hit, so the merge keeps only the highest bin that hit with its tail length and next hop. Up to four results for one
+arrived and as many bin results as candidates. A higher bin always beats a lower one, a bucket returns at most one
+hit, and any bin hit beats the ternary result, so each reorder buffer entry keeps one best outcome. A bin hit replaces
+a lower one or a ternary outcome, and a ternary result is kept only while no bin has hit. Up to four results for one
 lookup can arrive in one cycle. When the head entry completes in a cycle, the response register is loaded at the end
 of that cycle if it is free or being taken.
 
@@ -276,7 +284,8 @@ Register ring and crossing
 
 The ring node removes requests for its node number and starts the access at once if it is idle. A second request for
 it while an access is in progress, or while a response waits for an empty slot, becomes a busy response in its own
-slot. An access goes to the core only while the synchronized ``core_ready`` is high. Otherwise it is answered with
+slot. An access that starts while the synchronized ``core_ack`` of the previous one is still high raises its request
+only after it has fallen. An access goes to the core only while the synchronized ``core_ready`` is high. Otherwise it is answered with
 error at once, and if ``core_ready`` falls while the node waits for ``core_ack``, the node drops ``ring_request`` and
 answers with error. The node raises a new request only after it has seen ``core_ack`` low.
 
