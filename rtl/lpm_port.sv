@@ -11,6 +11,7 @@ module lpm_port
   input  logic [127:0]           req_key,
   input  logic [7:0]             req_tag,
   input  logic                   tables_ready,
+  input  logic                   enable,
   input  logic [13:0]            owner_map,
   input  logic [LOOKUP_BITS-1:0] next_lookup,
   input  logic                   merge_space,
@@ -351,7 +352,7 @@ module lpm_port
     if (reset_q) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= !reset && !accept && merge_space && tables_ready && request_free;
+      req_ready <= !reset && !accept && merge_space && tables_ready && enable && request_free;
     end
   end
 
