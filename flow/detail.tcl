@@ -1,0 +1,28 @@
+source $::env(FLOW_DIR)/load.tcl
+load_design $build/place.odb
+
+# legalization
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# setup repair at placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 50
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $build/detail_setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $build/detail_hold.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+# supply pins of the cells added by repair
+global_connect
+
+write_db $build/detail.odb
