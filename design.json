@@ -21,19 +21,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
-  "spec": null,
-  "model": null,
-  "macros": ["fakeram_256x128"],
+  "bench": {
+    "top": "lpm_tb",
+    "files": [
+      "model/lpm_model_pkg.sv",
+      "tb/lpm_tb_pkg.sv",
+      "tb/lpm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=boundaries",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=ternary_update",
+      "+test=remap",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=latency",
+      "+test=workload",
+      "+test=shared_slice"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lpm_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": null
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Content-Based Route Lookup using CAMs"
+    ]
+  }
 }

@@ -260,7 +260,7 @@ A port accepts at most one request every second cycle: after an accepting edge, 
 edge. ``pP_req_ready`` is also low while the core is in reset or clearing its tables, while the port's enable bit in
 ``CONTROL`` is 0, while ``LOOKUPS_IN_FLIGHT`` lookups of the port are between acceptance and the response transfer,
 and while the port's front end holds a lookup that waits for the issue stage. With ``pP_rsp_ready`` held low, a port
-therefore accepts exactly ``LOOKUPS_IN_FLIGHT`` requests (16 in this build) and then holds ``pP_req_ready`` low.
+therefore accepts exactly ``LOOKUPS_IN_FLIGHT`` requests (12 in this build) and then holds ``pP_req_ready`` low.
 
 Each port sustains one lookup every second cycle (500 lookups per 1,000 cycles) for lookups with at most two
 candidate bins, when the responses are taken at once and no table access is made. This holds for any key stream on

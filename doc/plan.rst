@@ -313,6 +313,9 @@ The crossing uses a four-phase handshake, each level through a two-flop synchron
      - reset synchronizer
      - asynchronous assertion, synchronized release
 
+The constraints bound every crossing more tightly than this table, to 1.0 ns, one ``clk`` period, with
+``-ignore_clock_latency`` and no hold check. The derivation of the looser limits follows.
+
 The address and data are launched one ring cycle, 10 ns, before the request, and the core uses them two ``clk``
 cycles after the request reaches its synchronizer. With a bound of 10 ns they have settled when the request arrives,
 which leaves 2 ns of margin. The read data is launched one ``clk`` cycle before the acknowledge, and the ring node
@@ -342,16 +345,33 @@ The SRAM clock pins hang on their own branch of the core clock tree, about 60 ps
 them, so that their 50 ps input hold needs no delay buffers on the 2,760 SRAM inputs while the read path gains the
 same time.
 
-Scan uses sixteen chains, stitched by placement order after global placement. The ring-domain flip-flops form chains
-of their own, and no chain ends on a synchronizer's first stage. In mode ``shift`` both clocks run at 100 MHz with
-``scan_en`` high.
+Scan uses sixteen chains, stitched by placement order after global placement. Chains 0 to 14 hold the ``clk``
+flip-flops, about 966 each, and chain 15 holds the ``ring_clk`` flip-flops, so no chain crosses a clock domain. The
+scan flip-flop SDFHx1 has only an inverted output, so every chain inverts at each stage. No chain ends on a
+synchronizer's first stage. The four flip-flops of the two reset synchronizers need an asynchronous clear, and the
+only such cell, DFFASRHQNx1, has no scan twin. The flow frees that cell for those four flip-flops alone and keeps
+them off the chains. In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
 
 Floorplan
 ---------
 
 The outline is an L. Its bounding box is 1.4 to 1, and a notch at the north-east corner, 40% of the width and half the
 height, is kept free of rows, cells and routing for the neighbouring packet-modification block. The L's area is 80% of
-the box. The first synthesis sets the outline from 53% starting utilization counting macros.
+the box. The outline follows from 53% starting utilization counting macros. The synthesized cells take 12,708 um2 and
+the twenty macros 28,090 um2, so the L needs 76,995 um2 and the core's bounding box is 369.7 by 264.1 um (runs/
+placement-first.rst). This is about 4% above the first estimate of 74,000 um2.
+
+Size
+----
+
+The first synthesis of the complete RTL, with ``LOOKUPS_IN_FLIGHT`` = 16, gave 85,765 cells. The requirement
+estimates about 50,000 instances and allows 12 to 24 lookups in flight, so ``LOOKUPS_IN_FLIGHT`` is set to 12, the
+value nearest the estimate, which gave 81,642 cells with 14,490 flip-flops. Twelve lookups in flight cover a round
+trip of 24 cycles at one lookup every second cycle, well above the 9 to 15 cycles of a lookup alone. The rest of the
+size lies in the probe queues (sixteen queues of eight 56-bit entries, about 1,160 cells each), the slices' sub-bank
+selects and compares, the reorder buffers, the hash trees and the ternary table's four compare ports, none of which
+the lookups in flight change. The count stays above the estimate, and the locked ceiling of 100,000 cells leaves room
+for it.
 
 The macros stand in face-to-face pairs, pin edges facing a shared channel of about 12 um and backs abutting the next
 pair. Slices 0 and 1 stand along the north edge of the west part, and slices 2 and 3 with the four filters stand in a

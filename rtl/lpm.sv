@@ -1,5 +1,5 @@
 module lpm #(
-  parameter int LOOKUPS_IN_FLIGHT = 16
+  parameter int LOOKUPS_IN_FLIGHT = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
