@@ -366,7 +366,9 @@ Size
 
 The first synthesis of the complete RTL, with ``LOOKUPS_IN_FLIGHT`` = 16, gave 85,765 cells. The requirement
 estimates about 50,000 instances and allows 12 to 24 lookups in flight, so ``LOOKUPS_IN_FLIGHT`` is set to 12, the
-value nearest the estimate, which gave 81,642 cells with 14,490 flip-flops. Twelve lookups in flight cover a round
+value nearest the estimate. On the RTL of commit 2ccfcf0 with the same synthesis script, 16 lookups in flight give
+87,178 cells and 12 give 81,642 cells with 14,490 flip-flops, so each lookup in flight costs about 1,400 cells over
+the four ports. Twelve lookups in flight cover a round
 trip of 24 cycles at one lookup every second cycle, well above the 9 to 15 cycles of a lookup alone. The rest of the
 size lies in the probe queues (sixteen queues of eight 56-bit entries, about 1,160 cells each), the slices' sub-bank
 selects and compares, the reorder buffers, the hash trees and the ternary table's four compare ports, none of which
