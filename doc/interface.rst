@@ -282,7 +282,7 @@ taken at once:
    * - lookup
      - latency
    * - no candidate bin
-     - at most 9
+     - 4
    * - one candidate bin
      - 9
    * - two candidate bins in different slices

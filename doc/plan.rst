@@ -106,8 +106,9 @@ The issue register holds one lookup. Its candidate bins are issued from the high
 against a credit of its slice. A lookup with k candidate bins leaves the issue register after ceil(k / 2) cycles when
 credits are available, and the next lookup then moves up.
 
-A probe issued in cycle c is granted in cycle c + 2 at the earliest, and the response follows four cycles after the
-last grant. A lookup alone with k candidate bins on one slice issues in cycles 3 to 2 + ceil(k / 2) and is granted in
+A lookup with no candidate bin is complete in cycle 3, when its ternary result and its candidate count reach the
+merge unit together, and answers in cycle 4. A probe issued in cycle c is granted in cycle c + 2 at the earliest, and
+the response follows four cycles after the last grant. A lookup alone with k candidate bins on one slice issues in cycles 3 to 2 + ceil(k / 2) and is granted in
 cycles 5 to 4 + k, one per cycle, so it answers in cycle 8 + k. The worst lookup alone has seven candidate bins on one
 slice and answers in cycle 15, which meets the requirement's limit of 15 with no margin. Under the reset owner map the
 four high bins share slice 3 and are issued first, so a seven-bin lookup is granted by cycle 8 and answers in cycle 12.

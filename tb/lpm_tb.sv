@@ -2023,8 +2023,8 @@ module lpm_tb;
     int lower;
     int worst;
 
-    add_case("no candidate bin, ternary hit", 32'h3FE4, 7'b0, 9, 1);
-    add_case("no candidate bin, default route", 32'h3FE4, 7'b0, 9, 1, 0);
+    add_case("no candidate bin, ternary hit", 32'h3FE4, 7'b0, 4);
+    add_case("no candidate bin, default route", 32'h3FE4, 7'b0, 4, 0, 0);
     for (int b = 0; b < 7; b++)
       add_case($sformatf("one candidate bin %0d", b), 32'h3FE4, 7'(1 << b), 9);
     add_case("one candidate bin with no entry", 32'h3FE4, 7'b0000010, 9, 0, 0);
