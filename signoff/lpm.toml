@@ -1,4 +1,4 @@
-include = "signoff/lpm.limits.toml"
+include = ["signoff/lpm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
