@@ -1,11 +1,13 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all flow ci check tech picture clean-flow FORCE
+.PHONY: all flow ci ci-function check tech picture picture-units clean-flow FORCE
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 YOSYS ?= yosys
+KLAYOUT ?= klayout
+SIGNOFF ?= signoff
 
 # design and build folders
 DESIGN_JSON ?= design.json
@@ -18,15 +20,28 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 # flow settings
 CLOCK_PERIOD_PS := 1000
 PLACE_DENSITY := 0.65
+CTS_SETUP_MARGIN_PS := 20
+CTS_HOLD_MARGIN_PS := 10
+GRT_SETUP_MARGIN_PS := 0
+GRT_HOLD_MARGIN_PS := 5
+CTS_SETTINGS := $(CTS_SETUP_MARGIN_PS) $(CTS_HOLD_MARGIN_PS)
+GRT_SETTINGS := $(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS)
+
+# cell views for the GDS, one library for each vt group; the SRAM has no layout and stays a black box
+VT_TAGS := $(shell sed -n 's/^[A-Z]*VT \([A-Z]*\)$$/\1/p' flow/tech/vt_groups.txt)
+STREAM_LEFS := $(foreach tag,$(VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+STREAM_GDS := $(foreach tag,$(VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 export FLOW_HOME BUILD SDC_DIR THREADS TOP RTL_FILES CLOCK_PERIOD_PS PLACE_DENSITY
+export CTS_SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS
 export FLOW_DIR := flow
 
 TECH_LISTS := $(addprefix flow/tech/,vt_groups.txt signal_layers.txt dont_use.txt clock_buffers.txt hold_buffers.txt)
 COMMON := flow/load.tcl flow/tech/lists.tcl $(TECH_LISTS) $(wildcard $(SDC_DIR)/*.sdc)
 
 all: flow
-flow: $(BUILD)/detail.odb
+flow: $(BUILD)/final.gds
 
 # Each stage has a stamp that holds the hash of its inputs' content. The stamp's date changes only
 # when that hash does, so a stage is redone after a real change and not after a touch or a checkout.
@@ -77,22 +92,48 @@ $(eval $(call stage,pins,$(BUILD)/macros.odb,,flow/outline.tcl))
 $(eval $(call stage,pdn,$(BUILD)/pins.odb,))
 $(eval $(call stage,place,$(BUILD)/pdn.odb,$(PLACE_DENSITY),flow/stitch.tcl))
 $(eval $(call stage,detail,$(BUILD)/place.odb,))
+$(eval $(call stage,cts,$(BUILD)/detail.odb,$(CTS_SETTINGS),flow/reports.tcl))
+$(eval $(call stage,grt,$(BUILD)/cts.odb,$(GRT_SETTINGS),flow/reports.tcl flow/outline.tcl))
+$(eval $(call stage,route,$(BUILD)/grt.odb,))
+$(eval $(call stage,eco,$(BUILD)/route.odb,))
+$(eval $(call stage,final,$(BUILD)/eco.odb,))
+
+# GDS of the final database, streamed by KLayout with the platform's layer map
+# The technology file is written beside the DEF, because KLayout finds its LEF files relative to the DEF.
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(STREAM_LEFS)
+	GDS_ALLOW_EMPTY='fakeram_256x128' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 
 # floorplan and scan targets on the placed database
 check: $(BUILD)/detail.odb
 	ODB=$(BUILD)/detail.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
-# continuous integration: the flow through global placement and its checks
-ci: $(BUILD)/place.odb
+# continuous integration: the function checks, then the flow through global placement, its checks and
+# the early sign-off of the placed database
+ci: ci-function $(BUILD)/place.odb
 	for mode in func shift; do \
 	  MODE=$$mode ODB=$(BUILD)/place.odb $(OPENROAD) -no_init -exit flow/ci_checks.tcl 2>&1 | tee $(BUILD)/ci_checks_$$mode.log; \
 	done
 	ODB=$(BUILD)/ci_legal_func.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	$(SIGNOFF) run signoff/lpm.toml -j $(THREADS) --early $(BUILD)/place.odb --out build/signoff/early
+
+ci-function:
+	$(SIGNOFF) run signoff/lpm.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
 
 clean-flow:
 	rm -rf $(BUILD)
 
-# layout picture of a database, for the run records
+# layout pictures for the run records: cells and blockages of the placed database, and cells
+# coloured by unit on any stage's database (make picture-units STAGE=final)
+STAGE ?= final
 picture: $(BUILD)/detail.odb
 	ODB=$< DEF=$(BUILD)/picture.def $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	DEF=$(BUILD)/picture.def PNG=$(BUILD)/detail.png klayout -zz -r flow/picture.py >> $(BUILD)/picture.log 2>&1
+	DEF=$(BUILD)/picture.def PNG=$(BUILD)/detail.png $(KLAYOUT) -zz -r flow/picture.py >> $(BUILD)/picture.log 2>&1
+
+picture-units: $(BUILD)/$(STAGE).odb
+	ODB=$< BOXES=$(BUILD)/$(STAGE)_units.txt $(OPENROAD) -no_init -exit flow/picture_units.tcl > $(BUILD)/picture_units.log 2>&1
+	BOXES=$(BUILD)/$(STAGE)_units.txt PNG=$(BUILD)/$(STAGE)_units.png $(KLAYOUT) -zz -r flow/picture_units.py >> $(BUILD)/picture_units.log 2>&1

@@ -5,7 +5,12 @@ set block [ord::get_db_block]
 set failures 0
 
 # constraints
-# Every query in the SDC matched something, or read_checked_sdc would have stopped the run.
+# Every query in the SDC matched something, or read_checked_sdc would have stopped the run. In shift
+# the case analysis on scan_en is lifted first, because OpenSTA passes no clock edge through an ICG
+# whose test enable is held at 1 and would report every gated register as unconstrained.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 check_setup -verbose > $build/check_setup_$mode.txt
 set file [open $build/check_setup_$mode.txt]
 set findings [string trim [read $file]]

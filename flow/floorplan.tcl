@@ -42,10 +42,12 @@ source $platform/openRoad/make_tracks.tcl
 odb::dbDoubleProperty_create $block start_area_um2 [expr {$cell_area + $macro_area}]
 
 # notch rows
+# The row below the notch ends at its west edge too. Its top rail lies on the notch's south edge, and
+# pdngen leaves out a rail that touches the notch obstruction, so cells there would have no ground.
 lassign [notch_box $block] notch_x notch_y
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($notch_y * $units)} continue
+  if {[$box yMax] < round($notch_y * $units)} continue
   set name [$row getName]
   set site [$row getSite]
   set origin [$row getOrigin]
