@@ -92,11 +92,11 @@ $(eval $(call stage,pins,$(BUILD)/macros.odb,,flow/outline.tcl))
 $(eval $(call stage,pdn,$(BUILD)/pins.odb,))
 $(eval $(call stage,place,$(BUILD)/pdn.odb,$(PLACE_DENSITY),flow/stitch.tcl))
 $(eval $(call stage,detail,$(BUILD)/place.odb,))
-$(eval $(call stage,cts,$(BUILD)/detail.odb,$(CTS_SETTINGS),flow/reports.tcl))
-$(eval $(call stage,grt,$(BUILD)/cts.odb,$(GRT_SETTINGS),flow/reports.tcl flow/outline.tcl))
+$(eval $(call stage,cts,$(BUILD)/detail.odb,$(CTS_SETTINGS),flow/repair.tcl flow/reports.tcl))
+$(eval $(call stage,grt,$(BUILD)/cts.odb,$(GRT_SETTINGS),flow/repair.tcl flow/reports.tcl flow/outline.tcl))
 $(eval $(call stage,route,$(BUILD)/grt.odb,))
-$(eval $(call stage,eco,$(BUILD)/route.odb,))
-$(eval $(call stage,final,$(BUILD)/eco.odb,))
+$(eval $(call stage,eco,$(BUILD)/route.odb,,flow/repair.tcl flow/reports.tcl))
+$(eval $(call stage,final,$(BUILD)/eco.odb,,flow/reports.tcl))
 
 # GDS of the final database, streamed by KLayout with the platform's layer map
 # The technology file is written beside the DEF, because KLayout finds its LEF files relative to the DEF.
@@ -122,7 +122,7 @@ ci: ci-function $(BUILD)/place.odb
 	$(SIGNOFF) run signoff/lpm.toml -j $(THREADS) --early $(BUILD)/place.odb --out build/signoff/early
 
 ci-function:
-	$(SIGNOFF) run signoff/lpm.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/lpm.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 clean-flow:
 	rm -rf $(BUILD)
