@@ -6,10 +6,12 @@ set failures 0
 
 # constraints
 # Every query in the SDC matched something, or read_checked_sdc would have stopped the run. In shift
-# the case analysis on scan_en is lifted first, because OpenSTA passes no clock edge through an ICG
-# whose test enable is held at 1 and would report every gated register as unconstrained.
+# the case analysis on scan_en is replaced by an input delay, because OpenSTA passes no clock edge
+# through an ICG whose test enable is held at 1 and would report every gated register as
+# unconstrained. The SDC itself holds scan_en constant in both modes.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock clk [get_ports scan_en]
 }
 check_setup -verbose > $build/check_setup_$mode.txt
 set file [open $build/check_setup_$mode.txt]

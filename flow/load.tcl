@@ -55,24 +55,3 @@ proc load_design {odb {mode func}} {
   }
   set_dont_use [read_list dont_use]
 }
-
-# hold repair from the hold buffer list, in both modes at once
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the shift SDC would
-# leave every gated register untimed. Hold is therefore repaired on the functional SDC with the case
-# analysis on scan_en lifted, which times the scan paths and the functional paths together.
-proc repair_hold {margin} {
-  set barred {}
-  set dont_use [read_list dont_use]
-  set hold_buffers [read_list hold_buffers]
-  foreach cell [get_lib_cells */BUF*] {
-    set name [get_name $cell]
-    if {$name ni $hold_buffers && $name ni $dont_use && $name ni $barred} {
-      lappend barred $name
-    }
-  }
-  set_dont_use $barred
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $margin -allow_setup_violations
-  set_case_analysis 0 [get_ports scan_en]
-  unset_dont_use $barred
-}

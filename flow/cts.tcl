@@ -1,0 +1,160 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/repair.tcl
+load_design $build/detail.odb
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree builder would put the twenty SRAMs on a macro tree of their own, clocked well ahead of
+# the registers. Their pins are taken off here and hung on the register tree once it is built.
+set sram_roots {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set iterm [$inst findITerm clk]
+  dict set sram_roots [$inst getName] [[$iterm getNet] getName]
+  $iterm disconnect
+}
+
+# clock tree
+# Clock wires are estimated on M5, which has under half the resistance of the platform's average.
+# Every other buffer is barred while the tree is built, because the repair of long clock wires
+# would otherwise pick any buffer, SLVT ones too.
+set_wire_rc -clock -layer M5
+set clock_buffers [read_list clock_buffers]
+set barred [lmap cell [get_lib_cells */BUF*] { get_name $cell }]
+set barred [lmap name $barred { expr {$name in $clock_buffers || $name in [read_list dont_use] ? [continue] : $name} }]
+set_dont_use $barred
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_enable -repair_clock_nets
+unset_dont_use $barred
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# SRAM clock branch
+# Each SRAM gets its own clock buffer, fed from a nearby tree net whose arrival puts the SRAM clock
+# pin about 60 ps ahead of the mean arrival at the registers that drive its inputs. Their 50 ps input
+# hold then needs no delay buffers, and the read path gains the same time. The pick is made three
+# times, each with the branch delay that the last one showed.
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_DIR)/func.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/reports.tcl
+
+set sram_lead 60.0
+set branch_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set units [[$block getTech] getDbUnitsPerMicron]
+
+proc tree_nets {root_name} {
+  set nets {}
+  set waiting [list [$::block findNet $root_name]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend waiting [$output getNet]
+        }
+      }
+    }
+  }
+  return [lrange $nets 1 end]
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# distance in um from a point to the nearest pin of a net
+proc net_distance {net x y} {
+  set distance 1e9
+  foreach iterm [$net getITerms] {
+    lassign [pin_location $iterm] px py
+    set distance [expr {min($distance, (abs($px - $x) + abs($py - $y)) / double($::units))}]
+  }
+  return $distance
+}
+
+# the tree net that best meets a target arrival at the SRAM, for a branch delay; a net costs 1 ps for
+# every 3 um between it and the SRAM's clock pin
+proc pick_tree_net {nets target delay x y} {
+  set best ""
+  set best_cost 1e9
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match *_clkbuf [[$driver getInst] getName]]} continue
+    set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] max]
+    set cost [expr {abs($arrival + $delay - $target) + [net_distance $net $x $y] / 3.0}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set sram_branches {}
+dict for {name root} $sram_roots {
+  set inst [$block findInst $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $branch_buffer ${name}_clkbuf]
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  lassign [pin_location [$inst findITerm clk]] x y
+  $buffer setLocation [expr {$x - [$branch_buffer getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  dict set sram_branches $name [list $buffer [tree_nets $root] 30.0]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  dict for {name branch} $sram_branches {
+    lassign $branch buffer tree delay
+    set target [expr {[mean_register_arrival [sram_fanin_registers $name] max] - $sram_lead}]
+    lassign [pin_location [[$block findInst $name] findITerm clk]] x y
+    set source [pick_tree_net $tree $target $delay $x $y]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $source} {
+      $input disconnect
+      $input connect $source
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {name branch} $sram_branches {
+    lassign $branch buffer tree delay
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    set delay [expr {[pin_arrival $name/clk max] - [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] max]}]
+    dict set sram_branches $name [list $buffer $tree $delay]
+  }
+}
+report_sram_branches $build/cts_sram_branch.rpt
+
+# timing repair after the tree, setup at the slow corner and hold at both, with the stage's margins
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50
+repair_hold $::env(CTS_HOLD_MARGIN_PS)
+
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $build/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $build/cts_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_port_registers $build/cts_clock.rpt
+report_sram_branches $build/cts_sram_branch.rpt
+report_sram_hold_buffers $build/cts_sram_branch.rpt
+
+# supply pins of the cells added by the tree and repair
+global_connect
+
+write_db $build/cts.odb

@@ -1,0 +1,83 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/reports.tcl
+set ::clock_tree_built 1
+load_design $build/route.odb
+set block [ord::get_db_block]
+
+# extracted parasitics, the same for both corners because the platform has one rule set
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+
+# timing before the round
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_endpoint_slacks $build/route_endpoints.txt 200
+report_port_registers $build/route_clock.rpt
+report_sram_branches $build/route_sram_branch.rpt
+
+# ECO round: setup and hold repair on the extracted parasitics
+# Every cell is recorded first, so that only new or resized cells move and only their nets are
+# routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 20
+repair_hold 0
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  }
+}
+puts "ECO round: [dict size $changed] cells added or resized"
+
+# legalize the changed cells alone and route their nets again
+if {[dict size $changed]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+if {[dict size $changed]} {
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
+set tag [first_vt_tag]
+filler_placement [list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag]
+check_placement -verbose
+global_connect
+
+write_db $build/eco.odb

@@ -1,0 +1,58 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/outline.tcl
+set ::clock_tree_built 1
+load_design $build/cts.odb
+set block [ord::get_db_block]
+
+# timing at the clock tree's estimate, for the margin table
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# global route
+# Signals use M2 to M7 and clocks M4 to M7; M1 carries only cell pins and rails, M8 and M9 the mesh.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion.rpt -verbose
+report_congestion $build/grt_congestion_map.txt
+
+# timing before repair, the pessimism that the clock tree's margin covers
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $build/grt_setup_before.rpt
+
+# repair on global route parasitics, setup at the slow corner and hold at both
+repair_design
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50
+repair_hold $::env(GRT_HOLD_MARGIN_PS)
+
+# legalize and reroute what moved
+set_placement_padding -global -left 1 -right 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
+check_placement -verbose
+
+# reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $build/grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $build/grt_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_port_registers $build/grt_clock.rpt
+report_sram_branches $build/grt_sram_branch.rpt
+report_sram_hold_buffers $build/grt_sram_branch.rpt
+report_endpoint_slacks $build/grt_endpoints.txt 200
+
+# supply pins of the cells added by repair
+global_connect
+
+write_guides $build/grt.guide
+write_db $build/grt.odb

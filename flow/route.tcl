@@ -1,0 +1,28 @@
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design $build/grt.odb
+set block [ord::get_db_block]
+
+# detailed route along the global route's guides
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
+if {![grt::have_detailed_routes]} {
+  error "detailed route left nets unrouted"
+}
+
+# antennas
+# The ASAP7 technology LEF states no antenna rules and the platform has no diode cell, so the check
+# must come out clean without repair.
+check_antennas -report_file $build/route_antennas.rpt
+
+# filler cells in every gap of every row
+# Only plain fillers go in after routing, because decap cells can break spacing to the wires.
+set tag [first_vt_tag]
+filler_placement [list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag]
+check_placement -verbose
+global_connect
+
+# reports
+report_wire_length -detailed_route -summary
+report_design_area
+
+write_db $build/route.odb

@@ -1,0 +1,48 @@
+Runs
+====
+
+Every run of the physical flow that decided something has a record here. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in the functional mode with 30 ps of setup uncertainty, and hold is the worst of
+both corners with 8 ps. Figures before routing use placement or global-route parasitics, and rest on
+the SRAM's typical-only model with a 10% derate, so they are estimates. Area is the standard cell
+area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`placement-first`, first snapshot
+     - not recorded
+     - detailed placement
+     - -0.8
+     - -0.8
+     - not run
+     - not run
+     - not run
+     - 41,849
+   * - :doc:`placement-first`, second snapshot
+     - not recorded
+     - detailed placement
+     - +3.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 41,267
+   * - :doc:`ci-supply`
+     - 2ccfcf0
+     - detailed placement, CI checks
+     - -3.9
+     - -13
+     - not run
+     - not run
+     - not run
+     - 41,257
