@@ -73,7 +73,7 @@ First review
      - The 2,760 SRAM inputs need 50 ps of hold at every corner.
      - minor
      - SRAM clock pins on their own branch about 60 ps ahead of the registers that drive them.
-     - hold buffer count after the clock tree in runs/ (not run yet)
+     - runs/cts-first.rst: 8 hold buffers on the 2,760 SRAM inputs after the clock tree
    * - R11
      - Frames in the first ring cycles after ``ring_rst_n`` rises are dropped, which the plan did not state.
      - minor

@@ -344,7 +344,10 @@ drives the test enable of every gate.
 
 The SRAM clock pins hang on their own branch of the core clock tree, about 60 ps ahead of the registers that drive
 them, so that their 50 ps input hold needs no delay buffers on the 2,760 SRAM inputs while the read path gains the
-same time.
+same time. The flow takes the SRAM clock pins off before the tree is built and gives each SRAM its own buffer from
+the register tree. The first tree gave a lead of 5.5 to 131.8 ps at SS (mean 62 ps) and needed 8 hold buffers on
+SRAM inputs (runs/cts-first.rst). That tree is not final: its gated branches arrive up to 220 ps apart, which leaves
+scan-input hold misses and port-register skew open.
 
 Scan uses sixteen chains, stitched by placement order after global placement. Chains 0 to 14 hold the ``clk``
 flip-flops, about 966 each, and chain 15 holds the ``ring_clk`` flip-flops, so no chain crosses a clock domain. The

@@ -46,3 +46,16 @@ area without the macros.
      - not run
      - not run
      - 41,257
+   * - :doc:`cts-first`
+     - 2ccfcf0
+     - clock tree
+     - -102.6
+     - -2,683
+     - -148.7 (scan inputs; +10.0 without them)
+     - not converged (probe stopped)
+     - not run
+     - 42,131
+
+The global route stage, detailed routing, the ECO round and the GDS have not been run yet. Their
+scripts (``flow/grt.tcl``, ``flow/route.tcl``, ``flow/eco.tcl``, ``flow/final.tcl``) and make targets
+exist but are untested beyond the probe of global routing in :doc:`cts-first`.

@@ -29,3 +29,18 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_request", "core_ack", "core_ready"]
+reason = "four-phase handshake levels between ring_clk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_write", "ring_address", "ring_write_data"]
+reason = "loaded one ring cycle before the request rises and held until the acknowledge falls; the core samples them under its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_read_data", "core_status"]
+reason = "held by the core from before the acknowledge rises until the request falls; the ring node samples them under its synchronized acknowledge"

@@ -7,10 +7,15 @@ CRC-32C into sixteen bucket SRAMs on four slices, and a presence filter per port
 flat block on ASAP7 with a 1.0 GHz core clock, a 100 MHz register ring and twenty fakeram_256x128 macros, built by the
 project's own Yosys and OpenROAD Tcl flow.
 
-![placed block](runs/placement-first.png)
+![placed block, cells coloured by unit](runs/cts-first-placement.png)
 
-**Not signed off.** The RTL, testbench and flow through detailed placement are complete. Clock tree, routing, GDS and
-the whole sign-off run are not done yet.
+The placed block under its clock tree, with cells coloured by unit (runs/cts-first.rst): ports and hashes dark blue,
+merge units orange, slices 0 and 1 dark green, slices 2 and 3 light green, ternary table purple. The notch is at the
+north-east.
+
+**Not signed off.** The RTL, testbench and the flow through detailed placement are complete, and the CI checks pass
+on them. The clock tree stage runs but leaves setup, hold and port-skew misses (runs/cts-first.rst). Routing, GDS, the
+hand-off views and the whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -18,8 +23,10 @@ Figures come from the runs named, on the RTL of commit 2ccfcf0 unless the run re
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +3.4 ps after detailed placement, ideal clocks | runs/placement-first.rst |
-| hold at FF | 8 ps uncertainty | not run | |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +3.4 ps after detailed placement, ideal clocks; -102.6 ps after the clock tree, on input-port paths | runs/placement-first.rst, runs/cts-first.rst |
+| hold at SS and FF | 8 ps uncertainty | -148.7 ps after the clock tree, on scan inputs between gated branches | runs/cts-first.rst |
+| registers on port paths | within 30 ps of the mean arrival (sign-off's ASAP7 bar) | up to 166 ps off the mean at SS | runs/cts-first.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 8 hold buffers | runs/cts-first.rst |
 | shift mode at 100 MHz | met | not run | |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
@@ -28,6 +35,8 @@ Figures come from the runs named, on the RTL of commit 2ccfcf0 unless the run re
 | signal layers | M1 to M7 | set in the flow; not routed yet | |
 | static IR drop | at most 3% per rail | not run | |
 | instances | about 50,000 (estimate) | 81,642 cells after synthesis | runs/placement-first.rst |
+| bench coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control logic | passed, four unreachable survivors in `lpm_merge` | runs/mutants-first.rst |
 | RC correlation, slack correlation, stage margins | 5%, 25 ps | not run | |
 
 The instance count stays above the requirement's estimate. `LOOKUPS_IN_FLIGHT` is at the bottom of its range (12),
@@ -35,7 +44,10 @@ and the plan's Size section says where the rest lies.
 
 ## Open items
 
-- Clock tree, global and detailed routing, fill, GDS and the hand-off views.
+- The clock tree: gated branches arrive up to 220 ps apart, which leaves scan-input hold misses, input-port setup
+  misses and port-register skew far above sign-off's bar. Stitching chains within one gate's registers and a finer
+  balance of the gated branches are the next steps.
+- Global and detailed routing, fill, GDS and the hand-off views.
 - The whole `signoff run` in both modes, coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and
   LVS.
 - RC and slack correlation and the stage margins.
