@@ -42,6 +42,17 @@ Figures come from the runs named, on the RTL of commit 2ccfcf0 unless the run re
 The instance count stays above the requirement's estimate. `LOOKUPS_IN_FLIGHT` is at the bottom of its range (12),
 and the plan's Size section says where the rest lies.
 
+## Done
+
+- Specification (plan, interface, integration notes) and three rounds of design review, with every finding covered by a
+  named bench run or flow run.
+- Full-size RTL of every unit, the reference model and the twelve-run self-checking bench, which passes with the
+  workload at 500 lookups per 1,000 cycles and the worst lookup alone at 15 cycles.
+- Coverage and mutant checks in CI.
+- Flow through detailed placement with the floorplan check, `signoff run --early` on the placed database, the scan
+  shift simulation (tb/scan, SCAN PASS on all sixteen chains of the placed block) and the four-state check
+  (tb/xcheck).
+
 ## Open items
 
 - The clock tree: gated branches arrive up to 220 ps apart, which leaves scan-input hold misses, input-port setup
