@@ -23,7 +23,7 @@ Figures come from the runs named, on the RTL of commit 2ccfcf0 unless the run re
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +3.4 ps after detailed placement, ideal clocks; -102.6 ps after the clock tree, on input-port paths | runs/placement-first.rst, runs/cts-first.rst |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | -3.9 ps after detailed placement, ideal clocks; -102.6 ps after the clock tree, on input-port paths | runs/ci-supply.rst, runs/cts-first.rst |
 | hold at SS and FF | 8 ps uncertainty | -148.7 ps after the clock tree, on scan inputs between gated branches | runs/cts-first.rst |
 | registers on port paths | within 30 ps of the mean arrival (sign-off's ASAP7 bar) | up to 166 ps off the mean at SS | runs/cts-first.rst |
 | SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 8 hold buffers | runs/cts-first.rst |
