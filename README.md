@@ -30,7 +30,7 @@ Figures come from the runs named, on the RTL of commit 2ccfcf0 unless the run re
 | shift mode at 100 MHz | met | not run | |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
-| starting utilization | 53% of the L | 53.0% | runs/placement-first.rst |
+| starting utilization | 53% of the L | 53.0% of an L of 76,995 um2 in a 369.7 by 264.1 um box | runs/placement-first.rst |
 | SLVT share | at most 32% of cells | 9.2% after placement | runs/placement-first.rst |
 | signal layers | M1 to M7 | set in the flow; not routed yet | |
 | static IR drop | at most 3% per rail | not run | |
