@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all flow ci ci-function check tech picture picture-units clean-flow FORCE
+.PHONY: all flow ci ci-function check tech picture picture-units clean-flow signoff final-checks FORCE
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
@@ -92,7 +92,7 @@ $(eval $(call stage,pins,$(BUILD)/macros.odb,,flow/outline.tcl))
 $(eval $(call stage,pdn,$(BUILD)/pins.odb,))
 $(eval $(call stage,place,$(BUILD)/pdn.odb,$(PLACE_DENSITY),flow/stitch.tcl))
 $(eval $(call stage,detail,$(BUILD)/place.odb,))
-$(eval $(call stage,cts,$(BUILD)/detail.odb,$(CTS_SETTINGS),flow/repair.tcl flow/reports.tcl))
+$(eval $(call stage,cts,$(BUILD)/detail.odb,$(CTS_SETTINGS),flow/repair.tcl flow/reports.tcl flow/fanout.tcl flow/trim.tcl flow/restitch.tcl))
 $(eval $(call stage,grt,$(BUILD)/cts.odb,$(GRT_SETTINGS),flow/repair.tcl flow/reports.tcl flow/outline.tcl))
 $(eval $(call stage,route,$(BUILD)/grt.odb,))
 $(eval $(call stage,eco,$(BUILD)/route.odb,,flow/repair.tcl flow/reports.tcl))
@@ -111,6 +111,23 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 # floorplan and scan targets on the placed database
 check: $(BUILD)/detail.odb
 	ODB=$(BUILD)/detail.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+# sign-off of the final layout by the signoff command; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff: $(BUILD)/final.gds
+	$(SIGNOFF) run signoff/lpm.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
+
+# the project's own checks of the final database, which the signoff command does not make: floorplan,
+# utilization of the L, SLVT share and scan chains; insertion delay and skew at the port registers; the
+# first RC and slack correlation; the scan shift simulation through every chain; and the four-state
+# simulation of the RTL
+final-checks: $(BUILD)/final.odb
+	ODB=$(BUILD)/final.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_final.log
+	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -no_init -exit flow/check_clock.tcl 2>&1 \
+	  | tee $(BUILD)/check_clock.log
+	$(PYTHON) flow/correlate.py $(BUILD) $(FLOW_HOME)/platforms/asap7/setRC.tcl $(BUILD)/correlation.txt
+	$(MAKE) -f tb/scan/scan.mk scan-sim ODB=$(BUILD)/final.odb
+	$(MAKE) -f tb/bench.mk xcheck
 
 # continuous integration: the function checks, then the flow through global placement, its checks and
 # the early sign-off of the placed database

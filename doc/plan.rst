@@ -345,16 +345,23 @@ drives the test enable of every gate.
 The SRAM clock pins hang on their own branch of the core clock tree, about 60 ps ahead of the registers that drive
 them, so that their 50 ps input hold needs no delay buffers on the 2,760 SRAM inputs while the read path gains the
 same time. The flow takes the SRAM clock pins off before the tree is built and gives each SRAM its own buffer from
-the register tree. The first tree gave a lead of 5.5 to 131.8 ps at SS (mean 62 ps) and needed 8 hold buffers on
-SRAM inputs (runs/cts-first.rst). That tree is not final: its gated branches arrive up to 220 ps apart, which leaves
-scan-input hold misses and port-register skew open.
+the register tree.
+
+The tree builder balances the gated branches against the free registers coarsely, so the flow trims the tree after
+it is built. Registers that arrive more than 15 ps before the 85th percentile of their clock's arrivals at SS, and
+port registers more than 40 ps before the latest port register, get chains of BUFx4 between their leaf net and
+their clock pins, at most 12 pins a chain. Late registers are left as they are. Clock gates are not trimmed, and a
+gate's enable has about 100 ps less than a full period, the delay of the gate's own branch.
 
 Scan uses sixteen chains, stitched by placement order after global placement. Chains 0 to 14 hold the ``clk``
-flip-flops, about 966 each, and chain 15 holds the ``ring_clk`` flip-flops, so no chain crosses a clock domain. The
+flip-flops, about 966 each, and chain 15 holds the ``ring_clk`` flip-flops, so no chain crosses a clock domain. After
+the clock tree each chain keeps its flip-flops, its first and its last, and the rest are put in order of their clock
+leaf net, so that neighbours on a chain share their whole clock path and scan inputs need few hold buffers. The
 scan flip-flop SDFHx1 has only an inverted output, so every chain inverts at each stage. No chain ends on a
 synchronizer's first stage. The four flip-flops of the two reset synchronizers need an asynchronous clear, and the
 only such cell, DFFASRHQNx1, has no scan twin. The flow frees that cell for those four flip-flops alone and keeps
-them off the chains. In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
+them off the chains. ``scan_en`` is held by case analysis in both modes, so the flow gives it its own tree of BUFx4
+with at most 24 loads a buffer. In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
 
 Floorplan
 ---------

@@ -1,7 +1,15 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/fanout.tcl
+source $::env(FLOW_DIR)/trim.tcl
+source $::env(FLOW_DIR)/restitch.tcl
 load_design $build/detail.odb
 set block [ord::get_db_block]
+
+# scan enable tree
+# scan_en is constant in both modes, so electrical repair leaves its 14,810 loads unbuffered.
+buffer_fanout scan_en BUFx4_ASAP7_75t_[first_vt_tag] 24
 
 # SRAM clock pins off the tree
 # The tree builder would put the twenty SRAMs on a macro tree of their own, clocked well ahead of
@@ -29,17 +37,29 @@ unset_dont_use $barred
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
+# clock trim
+# The tree balances its 317 gated branches coarsely, so early registers get chains of clock buffers.
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_DIR)/func.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set trim_cell [lindex $clock_buffers 0]
+set ports [port_registers]
+foreach clock {clk ring_clk} {
+  set trimmed [trim_clock $clock 0.85 15.0 [dict get $ports $clock] 40.0 $trim_cell 12]
+  puts "clock trim $clock: $trimmed buffers"
+}
+report_port_registers $build/cts_trim_clock.rpt
+
+# scan chains in clock leaf order
+restitch_chains 16
+estimate_parasitics -placement
+
 # SRAM clock branch
 # Each SRAM gets its own clock buffer, fed from a nearby tree net whose arrival puts the SRAM clock
 # pin about 60 ps ahead of the mean arrival at the registers that drive its inputs. Their 50 ps input
 # hold then needs no delay buffers, and the read path gains the same time. The pick is made three
 # times, each with the branch delay that the last one showed.
-set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_DIR)/func.sdc
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-source $::env(FLOW_DIR)/reports.tcl
-
 set sram_lead 60.0
 set branch_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
 set units [[$block getTech] getDbUnitsPerMicron]

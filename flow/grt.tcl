@@ -7,13 +7,18 @@ load_design $build/cts.odb
 set block [ord::get_db_block]
 
 # timing at the clock tree's estimate, for the margin table
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # global route
 # Signals use M2 to M7 and clocks M4 to M7; M1 carries only cell pins and rails, M8 and M9 the mesh.
-set_global_routing_layer_adjustment M2-M7 0.25
+# Over the south SRAM row, which blocks M1 to M4, horizontal wires can cross only on M6, so the upper
+# layers keep less in reserve than the stock 0.25.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.2
+set_global_routing_layer_adjustment M6-M7 0.1
 global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion.rpt -verbose
 report_congestion $build/grt_congestion_map.txt
 

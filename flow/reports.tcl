@@ -37,6 +37,7 @@ proc sram_fanin_registers {sram} {
 }
 
 # registers that a port's paths start or end at, by clock
+# Clock gates are left out: a gate's own clock pin runs ahead of its registers by its branch delay.
 proc port_registers {} {
   set groups {clk {p0_* p1_* p2_* p3_*} ring_clk {ring_node_id* ring_in_* ring_out_*}}
   set result {}
@@ -46,7 +47,9 @@ proc port_registers {} {
     set registers {}
     foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
       if {[get_property $pin is_port]} continue
-      set inst [get_full_name [get_cells -of_objects $pin]]
+      set cell [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property $cell ref_name]]} continue
+      set inst [get_full_name $cell]
       if {[clock_pin $inst] ne ""} {
         lappend registers $inst
       }
@@ -142,7 +145,7 @@ proc report_congestion {file} {
   set xs [$grid getGridX]
   set ys [$grid getGridY]
   set layers [lmap name {M2 M3 M4 M5 M6 M7} { $tech findLayer $name }]
-  set step [expr {max(1, round(10.0 * $units / ([lindex $xs 1] - [lindex $xs 0])))}]
+  set step [expr {int(max(1, round(10.0 * $units / ([lindex $xs 1] - [lindex $xs 0]))))}]
   set out [open $file w]
   puts $out "global route usage over capacity in percent, M2 to M7, tiles of $step gcells, north up"
   for {set j [expr {([llength $ys] - 1) / $step * $step}]} {$j >= 0} {incr j -$step} {
@@ -153,8 +156,8 @@ proc report_congestion {file} {
       for {set jj $j} {$jj < min($j + $step, [llength $ys])} {incr jj} {
         for {set ii $i} {$ii < min($i + $step, [llength $xs])} {incr ii} {
           foreach layer $layers {
-            incr capacity [$grid getCapacity $layer $ii $jj]
-            incr usage [$grid getUsage $layer $ii $jj]
+            set capacity [expr {$capacity + [$grid getCapacity $layer $ii $jj]}]
+            set usage [expr {$usage + [$grid getUsage $layer $ii $jj]}]
           }
         }
       }
@@ -181,14 +184,14 @@ proc report_congestion {file} {
         if {[lindex $ys $j] < $y0 || [lindex $ys $j] > $y1} continue
         set gcell_capacity [$grid getCapacity $layer $i $j]
         set gcell_usage [$grid getUsage $layer $i $j]
-        incr capacity $gcell_capacity
-        incr usage $gcell_usage
+        set capacity [expr {$capacity + $gcell_capacity}]
+        set usage [expr {$usage + $gcell_usage}]
         if {$gcell_capacity} {
           set worst [expr {max($worst, double($gcell_usage) / $gcell_capacity)}]
         }
       }
     }
-    set line [format "%-6s %10d %10d %7.1f%% %11.0f%%" [$layer getName] $capacity $usage \
+    set line [format "%-6s %10.0f %10.0f %7.1f%% %11.0f%%" [$layer getName] $capacity $usage \
       [expr {$capacity ? 100.0 * $usage / $capacity : 0}] [expr {100 * $worst}]]
     puts $out $line
     puts "inner corner: $line"

@@ -4,7 +4,7 @@ load_design $build/grt.odb
 set block [ord::get_db_block]
 
 # detailed route along the global route's guides
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -drc_report_iter_step 5 -verbose 1
 if {![grt::have_detailed_routes]} {
   error "detailed route left nets unrouted"
 }

@@ -55,7 +55,12 @@ area without the macros.
      - not converged (probe stopped)
      - not run
      - 42,131
-
-The global route stage, detailed routing, the ECO round and the GDS have not been run yet. Their
-scripts (``flow/grt.tcl``, ``flow/route.tcl``, ``flow/eco.tcl``, ``flow/final.tcl``) and make targets
-exist but are untested beyond the probe of global routing in :doc:`cts-first`.
+   * - :doc:`cts-trim`
+     - 2ccfcf0
+     - clock tree with trim and scan order
+     - -54.1
+     - -1,297
+     - +5.0
+     - not run
+     - not run
+     - 42,550

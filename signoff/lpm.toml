@@ -32,15 +32,15 @@ reason = "both resets are asserted asynchronously and released through a two-flo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_request", "core_ack", "core_ready"]
+from = ["ring_request_reg", "core_ack_reg", "core_ready_reg"]
 reason = "four-phase handshake levels between ring_clk and clk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ring_write", "ring_address", "ring_write_data"]
+from = ["ring_write_reg", "ring_address[*]_reg", "ring_write_data[*]_reg"]
 reason = "loaded one ring cycle before the request rises and held until the acknowledge falls; the core samples them under its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_read_data", "core_status"]
+from = ["core_read_data[*]_reg", "u_regs.core_status[*]_reg"]
 reason = "held by the core from before the acknowledge rises until the request falls; the ring node samples them under its synchronized acknowledge"

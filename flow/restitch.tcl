@@ -1,0 +1,138 @@
+# the scan flop or port that drives a scan input, through buffers
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port $bterm]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan input [[$iterm getInst] getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      error "scan input [[$iterm getInst] getName] is driven through $master"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "scan input [[$iterm getInst] getName] is not connected"
+}
+
+# the flops of a chain from its scan input to its scan output
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set net [$output getNet]
+  # the last flop, through the port's buffers
+  while {1} {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  set flops [list $inst]
+  while {1} {
+    lassign [scan_source [[lindex $flops 0] findITerm SI]] kind object
+    if {$kind eq "port"} break
+    set flops [linsert $flops 0 $object]
+  }
+  return $flops
+}
+
+proc serpentine {items band} {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set row [expr {int($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# new order of one chain's flops, first and last kept
+# Flops on one clock leaf net follow each other, so every link but one a leaf shares the whole clock
+# path. Leaf groups go in 20 um bands from south to north, alternately west to east and back.
+proc leaf_order {flops} {
+  set units [[[ord::get_db_block] getTech] getDbUnitsPerMicron]
+  set middle [lrange $flops 1 end-1]
+  set groups {}
+  foreach inst $middle {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf insts} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    lappend keyed [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}] $insts]
+  }
+  set order {}
+  foreach group [serpentine $keyed [expr {20.0 * $units}]] {
+    set members [lmap inst [lindex $group 2] { concat [$inst getLocation] [list $inst] }]
+    foreach member [serpentine $members [expr {5.0 * $units}]] {
+      lappend order [lindex $member 2]
+    }
+  }
+  return [concat [list [lindex $flops 0]] $order [list [lindex $flops end]]]
+}
+
+# buffers that the new order leaves without loads
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc restitch_chains {chains} {
+  set links 0
+  set shared 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set old [trace_chain $chain]
+    set new [leaf_order $old]
+    if {[lsort $old] ne [lsort $new]} {
+      error "chain $chain: the new order does not hold the same flops"
+    }
+    for {set i 1} {$i < [llength $new]} {incr i} {
+      set flop [lindex $new $i]
+      set previous [lindex $new [expr {$i - 1}]]
+      set si [$flop findITerm SI]
+      set qn [[$previous findITerm QN] getNet]
+      if {[$si getNet] ne $qn} {
+        $si disconnect
+        $si connect $qn
+      }
+      incr links
+      if {[[$flop findITerm CLK] getNet] eq [[$previous findITerm CLK] getNet]} {
+        incr shared
+      }
+    }
+    puts "scan chain $chain: [llength $new] flops in leaf order"
+  }
+  set removed [remove_unloaded_buffers]
+  puts "scan chains in leaf order: $shared of $links links share a clock leaf net; $removed buffers left without loads removed"
+}

@@ -1,0 +1,123 @@
+set ::trim_serial 0
+
+# clock pins of a clock's flip-flops
+proc clock_register_pins {clock_name} {
+  set pins {}
+  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+    lappend pins [get_full_name $pin]
+  }
+  return $pins
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
+}
+
+# chain of buffers in front of some loads of one net
+# The database is edited directly, because insert_buffer estimated the parasitics of the whole clock
+# network again after each buffer and took minutes a buffer on this block.
+proc insert_chain {load_pins count cell tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set iterms [lmap pin $load_pins { sta::sta_to_db_pin [get_pins $pin] }]
+  set net [[lindex $iterms 0] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set buffers {}
+  for {set i 0} {$i < $count} {incr i} {
+    incr ::trim_serial
+    set name trim_${tag}_$::trim_serial
+    set inst [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend buffers $inst
+    set net $out
+  }
+  return $buffers
+}
+
+# one pass over the early pins, grouped by leaf net and buffer count
+proc trim_pass {pins target tolerance buffer_delay cell tag fanout rounding} {
+  set groups {}
+  set before {}
+  foreach pin $pins {
+    set arrival [pin_arrival $pin max]
+    set lag [expr {$target - $arrival}]
+    if {$lag <= $tolerance} continue
+    set count [expr {$rounding eq "down" ? int($lag / $buffer_delay) : int(round($lag / $buffer_delay))}]
+    if {$count < 1} continue
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set box [[$iterm getInst] getBBox]
+    dict lappend groups [list [[$iterm getNet] getName] $count] [list $pin [$box xMin] [$box yMin]]
+    dict set before $pin [list $arrival $count]
+  }
+  # all arrivals are read before the first insertion, so timing is not updated in between
+  set added 0
+  dict for {key group} $groups {
+    lassign $key net count
+    foreach part [bisect $group $fanout x] {
+      incr added [llength [insert_chain [lmap item $part { lindex $item 0 }] $count $cell $tag]]
+    }
+  }
+  return [list $added $before]
+}
+
+# Early registers are delayed towards a percentile of the first arrivals, and port registers towards
+# the latest port register. The first pass assumes more delay a buffer than one gives and rounds
+# down, so it falls short rather than overshoots; later passes use the delay measured.
+proc trim_clock {clock_name fraction tolerance port_registers port_window cell fanout} {
+  set pins [clock_register_pins $clock_name]
+  set port_pins [lmap register $port_registers { clock_pin $register }]
+  set target [percentile [lmap pin $pins { pin_arrival $pin max }] $fraction]
+  set port_target [expr {[tcl::mathfunc::max {*}[lmap pin $port_pins { pin_arrival $pin max }]] - $port_window}]
+  set buffer_delay 40.0
+  set total 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set rounding [expr {$pass ? "nearest" : "down"}]
+    lassign [trim_pass $pins $target $tolerance $buffer_delay $cell $clock_name $fanout $rounding] added before
+    if {$added} {
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    lassign [trim_pass $port_pins $port_target 0.0 $buffer_delay $cell ${clock_name}_port $fanout $rounding] \
+      port_added port_before
+    set added [expr {$added + $port_added}]
+    set before [dict merge $before $port_before]
+    puts [format "clock trim %s pass %d: target %.1f ps, port target %.1f ps, %d buffers, %.1f ps a buffer assumed" \
+      $clock_name $pass $target $port_target $added $buffer_delay]
+    incr total $added
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+    # delay a buffer, measured
+    set gained 0.0
+    set buffers 0
+    dict for {pin entry} $before {
+      lassign $entry arrival count
+      set gained [expr {$gained + [pin_arrival $pin max] - $arrival}]
+      incr buffers $count
+    }
+    if {$buffers && $gained > 0} {
+      set buffer_delay [expr {max(10.0, $gained / $buffers)}]
+    }
+  }
+  return $total
+}
