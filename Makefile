@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all flow ci ci-function check tech picture picture-units clean-flow signoff final-checks FORCE
+.PHONY: all flow ci ci-function check tech picture picture-units clean-flow signoff final-checks picture-routed FORCE
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
@@ -144,12 +144,15 @@ ci-function:
 clean-flow:
 	rm -rf $(BUILD)
 
-# layout pictures for the run records: cells and blockages of the placed database, and cells
-# coloured by unit on any stage's database (make picture-units STAGE=final)
+# layout pictures for the run records: cells and blockages of the placed database, signal wires of
+# the final database, and cells coloured by unit on any stage's database (make picture-units STAGE=final)
 STAGE ?= final
 picture: $(BUILD)/detail.odb
 	ODB=$< DEF=$(BUILD)/picture.def $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	DEF=$(BUILD)/picture.def PNG=$(BUILD)/detail.png $(KLAYOUT) -zz -r flow/picture.py >> $(BUILD)/picture.log 2>&1
+
+picture-routed: $(BUILD)/final.odb
+	DEF=$(BUILD)/final.def PNG=$(BUILD)/final_routed.png $(KLAYOUT) -zz -r flow/picture_routed.py > $(BUILD)/picture_routed.log 2>&1
 
 picture-units: $(BUILD)/$(STAGE).odb
 	ODB=$< BOXES=$(BUILD)/$(STAGE)_units.txt $(OPENROAD) -no_init -exit flow/picture_units.tcl > $(BUILD)/picture_units.log 2>&1

@@ -86,15 +86,13 @@ def set_layer_rc(path):
 
 
 def endpoint_slacks(path):
+    """endpoint -> worst setup slack in ps, from report_checks -format end"""
     slacks = {}
     for line in open(path):
-        fields = line.split()
-        if len(fields) >= 4 and re.match(r"^-?\d+(\.\d+)?$", fields[-1]) and ("/" in fields[0] or "[" in fields[0]
-                                                                          or fields[0].startswith(("p", "ring"))):
-            try:
-                slacks[fields[0]] = float(fields[-1])
-            except ValueError:
-                pass
+        match = re.match(r"^(\S+) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", line)
+        if match:
+            name, slack = match.group(1), float(match.group(4))
+            slacks[name] = min(slack, slacks.get(name, slack))
     return slacks
 
 
@@ -128,11 +126,12 @@ def main():
 
     before = endpoint_slacks(f"{build}/grt_endpoints.txt")
     after = endpoint_slacks(f"{build}/final_endpoints.txt")
-    shared = [name for name in before if name in after]
+    worst = sorted(before, key=before.get)[:200]
+    shared = [name for name in worst if name in after]
     if len(shared) < 20:
         sys.exit(f"correlate: only {len(shared)} endpoints in both slack lists")
     difference = numpy.array([after[name] - before[name] for name in shared])
-    lines.append(f"setup slack of {len(shared)} of the {len(before)} worst endpoints at global route, extracted "
+    lines.append(f"setup slack of {len(shared)} of the {len(worst)} worst endpoints at global route, extracted "
                  f"minus global route: mean {difference.mean():.1f} ps, standard deviation {difference.std():.1f} ps, "
                  f"least {difference.min():.1f} ps, most {difference.max():.1f} ps, correlation "
                  f"{numpy.corrcoef([before[n] for n in shared], [after[n] for n in shared])[0, 1]:.3f}")

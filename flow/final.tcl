@@ -35,7 +35,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
-report_endpoint_slacks $build/final_endpoints.txt 200
+report_endpoint_slacks $build/final_endpoints.txt 2000
 report_port_registers $build/final_clock.rpt
 report_sram_branches $build/final_sram_branch.rpt
 report_sram_hold_buffers $build/final_sram_branch.rpt

@@ -64,3 +64,12 @@ area without the macros.
      - not run
      - not run
      - 42,550
+   * - :doc:`grt-first`
+     - 2ccfcf0
+     - global route
+     - -139.7
+     - -3,238
+     - -3.7
+     - 0
+     - not run
+     - 42,669
