@@ -1,17 +1,13 @@
 import os
+import sys
 
 import pya
 
-lef_folder = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
-options = pya.LoadLayoutOptions()
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from lefdef import load_options  # noqa: E402
+
+options = load_options()
 config = options.lefdef_config
-config.lef_files = [lef_folder + name for name in (
-    "asap7_tech_1x_201209.lef",
-    "asap7sc7p5t_28_L_1x_220121a.lef",
-    "asap7sc7p5t_28_R_1x_220121a.lef",
-    "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram_256x128.lef",
-)]
 
 # cells, macros and blockages, without the supply mesh and wires
 config.produce_special_routing = False

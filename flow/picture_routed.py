@@ -1,18 +1,14 @@
 import os
 import re
+import sys
 
 import pya
 
-lef_folder = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
-options = pya.LoadLayoutOptions()
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from lefdef import LEF_FOLDER, load_options  # noqa: E402
+
+options = load_options()
 config = options.lefdef_config
-config.lef_files = [lef_folder + name for name in (
-    "asap7_tech_1x_201209.lef",
-    "asap7sc7p5t_28_L_1x_220121a.lef",
-    "asap7sc7p5t_28_R_1x_220121a.lef",
-    "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram_256x128.lef",
-)]
 
 # signal wires on M2 to M7 over the cell and macro outlines, without the supply mesh
 config.produce_special_routing = False
@@ -22,7 +18,7 @@ config.cell_outline_layer = "OUTLINE"
 layout = pya.Layout()
 layout.read(os.environ["DEF"], options)
 # macro outlines from the LEF size, since the macro cells come without shapes
-size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", open(lef_folder + "fakeram_256x128.lef").read())
+size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", open(LEF_FOLDER + "fakeram_256x128.lef").read())
 macro_box = pya.Box(0, 0, round(float(size.group(1)) / layout.dbu), round(float(size.group(2)) / layout.dbu))
 macros = [instance.trans * macro_box for instance in layout.top_cell().each_inst()
           if instance.cell.name.startswith("fakeram")]
