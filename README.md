@@ -9,30 +9,32 @@ project's own Yosys and OpenROAD Tcl flow.
 
 ![placed block, cells coloured by unit](runs/cts-first-placement.png)
 
-The placed block under its clock tree, with cells coloured by unit (runs/cts-first.rst): ports and hashes dark blue,
-merge units orange, slices 0 and 1 dark green, slices 2 and 3 light green, ternary table purple. The notch is at the
-north-east.
+The placed block under its first clock tree, with cells coloured by unit (runs/cts-first.rst): ports and hashes dark
+blue, merge units orange, slices 0 and 1 dark green, slices 2 and 3 light green, ternary table purple. The notch is at
+the north-east.
 
-**Not signed off.** The RTL, testbench and the flow through detailed placement are complete, and the CI checks pass
-on them. The clock tree stage runs but leaves setup, hold and port-skew misses (runs/cts-first.rst). Routing, GDS, the
-hand-off views and the whole sign-off run are not done yet.
+**Not signed off.** The RTL, testbench and the flow through global route are complete, and the CI checks pass on
+them. The clock tree now meets the port-register bar and hold, and global route has no overflow, but setup misses by
+139.7 ps at global route. Detailed routing, the ECO round, the GDS, the whole sign-off run and the hand-off views are
+not done yet. RTL freeze is not declared.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit 2ccfcf0 unless the run record says otherwise.
+Figures come from the runs named, on the RTL of commit 2ccfcf0 and the flow of commit 3ed5ac3 unless the run record
+says otherwise. Before routing they rest on placement or global-route parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | -3.9 ps after detailed placement, ideal clocks; -102.6 ps after the clock tree, on input-port paths | runs/ci-supply.rst, runs/cts-first.rst |
-| hold at SS and FF | 8 ps uncertainty | -148.7 ps after the clock tree, on scan inputs between gated branches | runs/cts-first.rst |
-| registers on port paths | within 30 ps of the mean arrival (sign-off's ASAP7 bar) | up to 166 ps off the mean at SS | runs/cts-first.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 8 hold buffers | runs/cts-first.rst |
-| shift mode at 100 MHz | met | not run | |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | -54.1 ps after the clock tree, -139.7 ps at global route | runs/cts-trim.rst, runs/grt-first.rst |
+| hold at SS and FF | 8 ps uncertainty | +5.0 ps after the clock tree, -3.7 ps at global route | runs/cts-trim.rst, runs/grt-first.rst |
+| registers on port paths | within 30 ps of the mean arrival | 17.8 ps after the clock tree; 71.6 ps on global-route parasitics | runs/cts-trim.rst, runs/grt-first.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | none after the clock tree and after global route | runs/cts-trim.rst, runs/grt-first.rst |
+| shift mode at 100 MHz | met | not timed; SCAN PASS through all sixteen chains on the clock tree's database | tb/scan |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
-| starting utilization | 53% of the L | 53.0% of an L of 76,995 um2 in a 369.7 by 264.1 um box | runs/placement-first.rst |
-| SLVT share | at most 32% of cells | 9.2% after placement | runs/placement-first.rst |
-| signal layers | M1 to M7 | set in the flow; not routed yet | |
+| starting utilization | 53% of the L | 53.0% of an L of 76,995 um2 in a 369.7 by 264.1 um box; 55.4% at global route | runs/placement-first.rst, `make check` on grt.odb |
+| SLVT share | at most 32% of cells | 9.3% at global route | `make check` on grt.odb |
+| signal layers | M1 to M7 | M2 to M7 at global route, zero overflow | runs/grt-first.rst |
 | static IR drop | at most 3% per rail | not run | |
 | instances | about 50,000 (estimate) | 81,642 cells after synthesis | runs/placement-first.rst |
 | bench coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | `signoff run --only coverage` |
@@ -49,20 +51,27 @@ and the plan's Size section says where the rest lies.
 - Full-size RTL of every unit, the reference model and the twelve-run self-checking bench, which passes with the
   workload at 500 lookups per 1,000 cycles and the worst lookup alone at 15 cycles.
 - Coverage and mutant checks in CI.
-- Flow through detailed placement with the floorplan check, `signoff run --early` on the placed database, the scan
-  shift simulation (tb/scan, SCAN PASS on all sixteen chains of the placed block) and the four-state check
-  (tb/xcheck).
+- Flow through global route: the clock tree with its trim of early branches and scan chains in clock leaf order, a
+  buffer tree for `scan_en`, global route without overflow. The floorplan check, `signoff run --early` on the placed
+  database, the scan shift simulation (tb/scan, SCAN PASS on all sixteen chains of the clock tree's database), the
+  four-state check (tb/xcheck) and the clock check (`flow/check_clock.tcl`, which fails on the first tree).
+- signoff's structure, equivalence, RTL, gate-simulation and crossing checks passed on the netlist of the first clock
+  tree's database, with the crossing entries that name the synchronized registers.
 
 ## Open items
 
-- The clock tree: gated branches arrive up to 220 ps apart, which leaves scan-input hold misses, input-port setup
-  misses and port-register skew far above sign-off's bar. Stitching chains within one gate's registers and a finer
-  balance of the gated branches are the next steps.
-- Global and detailed routing, fill, GDS and the hand-off views.
-- The whole `signoff run` in both modes, coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and
-  LVS.
-- RC and slack correlation and the stage margins.
-- The scan shift simulation through every chain.
+- Setup at global route misses by 139.7 ps on a rerouted wire of the register block and by up to 88.6 ps on input
+  ports whose hold buffers sit in front of a clock gate's enable (runs/grt-first.rst).
+- On global-route parasitics the port registers of `clk` spread 71.6 ps from their mean, because one leaf buffer sits
+  in a channel of the filter SRAMs with a slow input wire.
+- The logic of slices 2 and 3 is placed far from its SRAMs, and the window round the notch's inner corner is the most
+  used part of the global route (82% to 88% on M2 to M4).
+- Detailed routing, the ECO round, fill, the GDS, the whole `signoff run` in both modes with its record, and the
+  correlation of RC and slack are not done yet. The hand-off views are not written.
+- RTL freeze is not declared. Clock-gate enables fed from input ports and from the owner map lose the gate's branch
+  delay of about 100 ps, which an RTL change (an earlier enable) would remove.
+- CI takes about 37 minutes against an aim of 20 (placement 14, mutants 7, the early run 7). The bench runs the ring
+  clock at 10.008 ns so that its phase against the core clock sweeps.
 
 ## Documents
 
@@ -86,16 +95,21 @@ and the plan's Size section says where the rest lies.
 
 ## Building
 
-    make flow          # synthesis to detailed placement in build/flow
-    make check         # floorplan and scan targets on the placed database
+    make flow            # synthesis to the routed and filled GDS, build/flow/final.gds
+    make signoff         # the whole signoff run on it, in build/signoff/full
+    make final-checks    # the project's own checks of the final database
+    make check           # floorplan and scan targets on the placed database
     make -f tb/bench.mk bench    # the twelve bench runs on Verilator
+
+Each stage of the flow writes its database in build/flow and is redone only when the content of its
+inputs changes. The flow runs on 8 threads, and its results repeat exactly at that count.
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
 
 ## Tools
 
-Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, as installed on the build machine. Sign-off is the installed `signoff`
+Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`, as installed on the build machine. Sign-off is the installed `signoff`
 command, and only its SIGNOFF PASS counts as signed off.
 
 ## Test command
