@@ -19,7 +19,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 
 # flow settings
 CLOCK_PERIOD_PS := 1000
-PLACE_DENSITY := 0.65
+PLACE_DENSITY := 0.45
 CTS_SETUP_MARGIN_PS := 20
 CTS_HOLD_MARGIN_PS := 10
 GRT_SETUP_MARGIN_PS := 0

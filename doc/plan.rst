@@ -396,6 +396,12 @@ node and the test pins sit at the north-west corner.
 The power grid uses M1 and M2 rails, M5 and M6 straps, M7 straps where the vias to M8 need them, and an M8 and M9 mesh.
 M5 straps over each macro reach its M4 supply pins. Signals use M1 to M7.
 
+Outside the macros the standard cells fill only about 30% of the L, so global placement spreads them to a target
+density of 0.45. At 0.65 the placer packed them into clusters, the clock tree, the ``scan_en`` tree and hold repair then
+added about 9,000 cells in place, and tiles of 10 um reached 77% of cell area. The first detailed route of that
+placement left 47,568 violations after its first pass, two thirds of them on M2 at the cells' pins (runs/
+route-first.rst).
+
 Verification
 ------------
 

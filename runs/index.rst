@@ -73,3 +73,12 @@ area without the macros.
      - 0
      - not run
      - 42,669
+   * - :doc:`route-first`
+     - 2ccfcf0
+     - detailed route, stopped in its second pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 47,568 after the first pass
+     - 42,669
