@@ -82,3 +82,12 @@ area without the macros.
      - 0
      - 47,568 after the first pass
      - 42,669
+   * - :doc:`cts-density`
+     - 2ccfcf0
+     - clock tree at density 0.45, stopped in setup repair
+     - -210.3 before repair
+     - -27,859 before repair
+     - not read
+     - not run
+     - not run
+     - not read

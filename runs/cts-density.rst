@@ -1,0 +1,63 @@
+Placement at 0.45 and its clock tree
+====================================
+
+After :doc:`route-first`, the flow places at a target density of 0.45 (commit 7fb9334), and the
+placement, detailed placement and clock tree stages ran again with the scripts of :doc:`cts-trim` on
+8 threads. The session ended while the clock tree stage was repairing setup, so it wrote no database,
+and global route did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - density 0.65
+     - density 0.45
+   * - setup after global placement
+     - not recorded in this form
+     - -54.7 ps (TNS -1,381 ps)
+   * - setup after detailed placement
+     - -3.9 ps
+     - -2.6 ps (TNS -12 ps)
+   * - 10 um tiles over 50% cell area, detailed placement
+     - 102
+     - none
+   * - delay buffers of the tree builder
+     - 95
+     - 88
+   * - trim buffers on ``clk``
+     - 1,873
+     - 2,062
+   * - ``clk`` port registers after the trim, worst off the mean, slow / fast
+     - 17.4 / 15.5 ps
+     - 15.4 / 20.2 ps
+   * - ``ring_clk`` port registers after the trim, worst off the mean, slow / fast
+     - 14.6 / 9.5 ps
+     - 29.3 / 21.8 ps
+   * - links of a scan chain on one clock leaf net
+     - 11,724 of 14,474
+     - 11,707 of 14,474
+   * - SRAM lead over its registers at the slow corner
+     - 19.6 to 74.9 ps, mean 47.5
+     - -0.4 to 141.5 ps, mean 46.8
+   * - setup before repair
+     - -203.3 ps, 671 endpoints
+     - -210.3 ps, 830 endpoints
+
+The ``ring_clk`` port registers came out 0.7 ps inside the bar after the trim. The trim's port pass
+rounds its buffer count down in the first pass, and the earliest ``ring_clk`` port register lagged the
+port target by less than one buffer, so it got none. The SRAM branch pick left one SRAM clocked
+0.4 ps after its registers, which makes room for hold buffers on its inputs.
+
+A probe of global route on the detailed placement at 0.45, without the clock tree and on 4 threads,
+reached zero overflow after 23.5 minutes, with more use of M2 and M3 and less of M4 to M7 than the
+routed clock tree database at 0.65::
+
+   M2             1306449        455800           34.89%             0 /  0 /  0
+   M3             1720770        632322           36.75%             0 /  0 /  0
+   M7             1668175         57630            3.45%             0 /  0 /  0
+
+Not checked
+-----------
+
+Setup and hold after repair, the end of the clock tree stage, global route and detailed route at
+0.45 were not reached.

@@ -14,25 +14,29 @@ blue, merge units orange, slices 0 and 1 dark green, slices 2 and 3 light green,
 the north-east.
 
 **Not signed off.** The RTL, testbench and the flow through global route are complete, and the CI checks pass on
-them. The clock tree now meets the port-register bar and hold, and global route has no overflow, but setup misses by
-139.7 ps at global route. Detailed routing, the ECO round, the GDS, the whole sign-off run and the hand-off views are
-not done yet. RTL freeze is not declared.
+them. The clock tree meets the port-register bar and hold, and global route has no overflow, but setup missed by
+139.7 ps at global route. The first detailed route was stopped after its first pass had left 47,568 violations on a
+placement packed to a density of 0.65 (runs/route-first.rst). The flow now places at 0.45; its clock tree stage was
+started in this session, and its global and detailed route have not run. The routed database, the ECO round, the
+GDS, the whole sign-off run and the hand-off views are not done yet. RTL freeze is not declared.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit 2ccfcf0 and the flow of commit 3ed5ac3 unless the run record
-says otherwise. Before routing they rest on placement or global-route parasitics.
+Figures come from the runs named, on the RTL of commit 2ccfcf0. The clock tree and global route runs used the flow of
+commit 3ed5ac3 with a placement density of 0.65; the flow of commit 7fb9334 places at 0.45, and its own figures are
+those marked 0.45. Before routing they rest on placement or global-route parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | -54.1 ps after the clock tree, -139.7 ps at global route | runs/cts-trim.rst, runs/grt-first.rst |
 | hold at SS and FF | 8 ps uncertainty | +5.0 ps after the clock tree, -3.7 ps at global route | runs/cts-trim.rst, runs/grt-first.rst |
-| registers on port paths | within 30 ps of the mean arrival | 17.8 ps after the clock tree; 71.6 ps on global-route parasitics | runs/cts-trim.rst, runs/grt-first.rst |
+| registers on port paths | within 30 ps of the mean arrival | 17.8 ps after the clock tree; 71.6 ps on global-route parasitics; at 0.45, 15.4 ps (`clk`) and 29.3 ps (`ring_clk`) after the trim | runs/cts-trim.rst, runs/grt-first.rst, runs/cts-density.rst |
 | SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | none after the clock tree and after global route | runs/cts-trim.rst, runs/grt-first.rst |
 | shift mode at 100 MHz | met | not timed; SCAN PASS through all sixteen chains on the clock tree's database | tb/scan |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
 | starting utilization | 53% of the L | 53.0% of an L of 76,995 um2 in a 369.7 by 264.1 um box; 55.4% at global route | runs/placement-first.rst, `make check` on grt.odb |
+| routability | detailed route converges | 47,568 violations after the first pass at density 0.65, stopped | runs/route-first.rst |
 | SLVT share | at most 32% of cells | 9.3% at global route | `make check` on grt.odb |
 | signal layers | M1 to M7 | M2 to M7 at global route, zero overflow | runs/grt-first.rst |
 | static IR drop | at most 3% per rail | not run | |
@@ -60,16 +64,22 @@ and the plan's Size section says where the rest lies.
 
 ## Open items
 
-- Setup at global route misses by 139.7 ps on a rerouted wire of the register block and by up to 88.6 ps on input
-  ports whose hold buffers sit in front of a clock gate's enable (runs/grt-first.rst).
+- Detailed routing did not converge on the placement at density 0.65 (47,568 violations after 1 h 33 min, 38.9 GB),
+  because cells were packed into tiles of up to 77% cell area. The flow now places at 0.45. Its clock tree stage
+  was stopped in setup repair (port registers within 15.4 ps for `clk` and 29.3 ps for `ring_clk` after the trim,
+  one SRAM clocked 0.4 ps after its registers), and its global route and detailed route have not run
+  (runs/cts-density.rst).
+- Setup at global route (0.65) missed by 139.7 ps on a rerouted wire of the register block and by up to 88.6 ps on
+  input ports whose hold buffers sit in front of a clock gate's enable (runs/grt-first.rst).
 - On global-route parasitics the port registers of `clk` spread 71.6 ps from their mean, because one leaf buffer sits
   in a channel of the filter SRAMs with a slow input wire.
 - The logic of slices 2 and 3 is placed far from its SRAMs, and the window round the notch's inner corner is the most
   used part of the global route (82% to 88% on M2 to M4).
-- Detailed routing, the ECO round, fill, the GDS, the whole `signoff run` in both modes with its record, and the
-  correlation of RC and slack are not done yet. The hand-off views are not written.
+- The ECO round, fill, the GDS, the whole `signoff run` in both modes with its record, IR drop and the correlation of
+  RC and slack are not done. The hand-off views are not written.
 - RTL freeze is not declared. Clock-gate enables fed from input ports and from the owner map lose the gate's branch
   delay of about 100 ps, which an RTL change (an earlier enable) would remove.
+- The congestion map of `report_congestion` loses its column spacing.
 - CI takes about 37 minutes against an aim of 20 (placement 14, mutants 7, the early run 7). The bench runs the ring
   clock at 10.008 ns so that its phase against the core clock sweeps.
 
