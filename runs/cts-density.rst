@@ -3,7 +3,7 @@ Placement at 0.45 and its clock tree
 
 After :doc:`route-first`, the flow places at a target density of 0.45 (commit 7fb9334), and the
 placement, detailed placement and clock tree stages ran again with the scripts of :doc:`cts-trim` on
-8 threads. The session ended while the clock tree stage was repairing setup, so it wrote no database,
+8 threads. The session ended while the clock tree stage was repairing hold, so it wrote no database,
 and global route did not run.
 
 .. list-table::
@@ -42,11 +42,24 @@ and global route did not run.
    * - setup before repair
      - -203.3 ps, 671 endpoints
      - -210.3 ps, 830 endpoints
+   * - setup after repair, before hold repair
+     - +2.6 ps
+     - -131.5 ps, 221 endpoints
+   * - hold endpoints within the 10 ps margin
+     - 3,028
+     - 2,976
 
 The ``ring_clk`` port registers came out 0.7 ps inside the bar after the trim. The trim's port pass
 rounds its buffer count down in the first pass, and the earliest ``ring_clk`` port register lagged the
 port target by less than one buffer, so it got none. The SRAM branch pick left one SRAM clocked
 0.4 ps after its registers, which makes room for hold buffers on its inputs.
+
+Setup repair at 0.45 stopped at -131.5 ps on the enable of ``u_merge_3.u_response_gate``, a path
+from the input port ``p3_rsp_ready`` into a clock gate whose clock pin runs a branch delay ahead of
+the port budget's reference. The wider placement lengthened that path, and repair could not recover
+it. The enables that clock gates take from input ports are the first thing to change before the next
+route, in the RTL (an enable registered one cycle earlier) or in the floorplan (the merge units at
+their port edges).
 
 A probe of global route on the detailed placement at 0.45, without the clock tree and on 4 threads,
 reached zero overflow after 23.5 minutes, with more use of M2 and M3 and less of M4 to M7 than the
@@ -59,5 +72,5 @@ routed clock tree database at 0.65::
 Not checked
 -----------
 
-Setup and hold after repair, the end of the clock tree stage, global route and detailed route at
-0.45 were not reached.
+Hold after repair, the end of the clock tree stage, global route and detailed route at 0.45 were not
+reached.

@@ -84,9 +84,9 @@ area without the macros.
      - 42,669
    * - :doc:`cts-density`
      - 2ccfcf0
-     - clock tree at density 0.45, stopped in setup repair
-     - -210.3 before repair
-     - -27,859 before repair
+     - clock tree at density 0.45, stopped in hold repair
+     - -131.5 after setup repair
+     - -977 after setup repair
      - not read
      - not run
      - not run

@@ -66,9 +66,9 @@ and the plan's Size section says where the rest lies.
 
 - Detailed routing did not converge on the placement at density 0.65 (47,568 violations after 1 h 33 min, 38.9 GB),
   because cells were packed into tiles of up to 77% cell area. The flow now places at 0.45. Its clock tree stage
-  was stopped in setup repair (port registers within 15.4 ps for `clk` and 29.3 ps for `ring_clk` after the trim,
-  one SRAM clocked 0.4 ps after its registers), and its global route and detailed route have not run
-  (runs/cts-density.rst).
+  was stopped in hold repair (port registers within 15.4 ps for `clk` and 29.3 ps for `ring_clk` after the trim,
+  one SRAM clocked 0.4 ps after its registers, setup -131.5 ps after repair on `p3_rsp_ready` into a clock gate's
+  enable), and its global route and detailed route have not run (runs/cts-density.rst).
 - Setup at global route (0.65) missed by 139.7 ps on a rerouted wire of the register block and by up to 88.6 ps on
   input ports whose hold buffers sit in front of a clock gate's enable (runs/grt-first.rst).
 - On global-route parasitics the port registers of `clk` spread 71.6 ps from their mean, because one leaf buffer sits
