@@ -3,8 +3,8 @@ Placement at 0.45 and its clock tree
 
 After :doc:`route-first`, the flow places at a target density of 0.45 (commit 7fb9334), and the
 placement, detailed placement and clock tree stages ran again with the scripts of :doc:`cts-trim` on
-8 threads. The session ended while the clock tree stage was repairing hold, so it wrote no database,
-and global route did not run.
+8 threads. The clock tree stage wrote its database in 46 minutes. Global route was started on it and
+stopped unfinished at the end of the session.
 
 .. list-table::
    :header-rows: 1
@@ -48,11 +48,34 @@ and global route did not run.
    * - hold endpoints within the 10 ps margin
      - 3,028
      - 2,976
+   * - end of the stage: setup WNS, TNS
+     - -54.1 ps, -1,297 ps
+     - -131.8 ps, -2,456 ps
+   * - end of the stage: hold WNS
+     - +5.0 ps
+     - +9.9 ps
+   * - hold buffers, of them on SRAM inputs
+     - 5,769, none
+     - 5,989, 29
+   * - end of the stage: ``clk`` port registers, worst off the mean, slow / fast
+     - 17.8 / 15.6 ps
+     - 30.2 / 21.2 ps
+   * - end of the stage: ``ring_clk`` port registers, slow / fast
+     - 14.5 / 9.4 ps
+     - 29.4 / 21.9 ps
+   * - end of the stage: SRAM lead at the slow corner
+     - 19.6 to 74.9 ps, mean 47.5
+     - 1.2 to 143.6 ps, mean 44.1
+   * - cell area
+     - 42,550 um2
+     - 42,745 um2
 
-The ``ring_clk`` port registers came out 0.7 ps inside the bar after the trim. The trim's port pass
+At the end of the stage the ``clk`` port registers lie 30.2 ps from their mean at the slow corner,
+0.2 ps over the bar, after repair resized and buffered round them. The ``ring_clk`` port registers
+came out 0.7 ps inside the bar after the trim. The trim's port pass
 rounds its buffer count down in the first pass, and the earliest ``ring_clk`` port register lagged the
 port target by less than one buffer, so it got none. The SRAM branch pick left one SRAM clocked
-0.4 ps after its registers, which makes room for hold buffers on its inputs.
+0.4 ps after its registers, and hold repair put 29 buffers on SRAM inputs.
 
 Setup repair at 0.45 stopped at -131.5 ps on the enable of ``u_merge_3.u_response_gate``, a path
 from the input port ``p3_rsp_ready`` into a clock gate whose clock pin runs a branch delay ahead of
@@ -72,5 +95,5 @@ routed clock tree database at 0.65::
 Not checked
 -----------
 
-Hold after repair, the end of the clock tree stage, global route and detailed route at 0.45 were not
-reached.
+Global route and detailed route at 0.45 were not reached, and ``flow/check_clock.tcl`` was not run on
+this database.

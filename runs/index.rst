@@ -84,10 +84,10 @@ area without the macros.
      - 42,669
    * - :doc:`cts-density`
      - 2ccfcf0
-     - clock tree at density 0.45, stopped in hold repair
-     - -131.5 after setup repair
-     - -977 after setup repair
-     - not read
+     - clock tree at density 0.45
+     - -131.8
+     - -2,456
+     - +9.9
      - not run
      - not run
-     - not read
+     - 42,745

@@ -14,10 +14,10 @@ blue, merge units orange, slices 0 and 1 dark green, slices 2 and 3 light green,
 the north-east.
 
 **Not signed off.** The RTL, testbench and the flow through global route are complete, and the CI checks pass on
-them. The clock tree meets the port-register bar and hold, and global route has no overflow, but setup missed by
-139.7 ps at global route. The first detailed route was stopped after its first pass had left 47,568 violations on a
-placement packed to a density of 0.65 (runs/route-first.rst). The flow now places at 0.45; its clock tree stage was
-started in this session, and its global and detailed route have not run. The routed database, the ECO round, the
+them. On the placement at density 0.65 the clock tree met the port-register bar and hold, and global route had no
+overflow, but setup missed by 139.7 ps at global route. The first detailed route was stopped after its first pass had left 47,568 violations on a
+placement packed to a density of 0.65 (runs/route-first.rst). The flow now places at 0.45; its clock tree stage ran
+in this session, and its global and detailed route have not. The routed database, the ECO round, the
 GDS, the whole sign-off run and the hand-off views are not done yet. RTL freeze is not declared.
 
 ## Targets and results
@@ -28,10 +28,10 @@ those marked 0.45. Before routing they rest on placement or global-route parasit
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | -54.1 ps after the clock tree, -139.7 ps at global route | runs/cts-trim.rst, runs/grt-first.rst |
-| hold at SS and FF | 8 ps uncertainty | +5.0 ps after the clock tree, -3.7 ps at global route | runs/cts-trim.rst, runs/grt-first.rst |
-| registers on port paths | within 30 ps of the mean arrival | 17.8 ps after the clock tree; 71.6 ps on global-route parasitics; at 0.45, 15.4 ps (`clk`) and 29.3 ps (`ring_clk`) after the trim | runs/cts-trim.rst, runs/grt-first.rst, runs/cts-density.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | none after the clock tree and after global route | runs/cts-trim.rst, runs/grt-first.rst |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | -54.1 ps after the clock tree, -139.7 ps at global route; at 0.45, -131.8 ps after the clock tree | runs/cts-trim.rst, runs/grt-first.rst, runs/cts-density.rst |
+| hold at SS and FF | 8 ps uncertainty | +5.0 ps after the clock tree, -3.7 ps at global route; at 0.45, +9.9 ps after the clock tree | runs/cts-trim.rst, runs/grt-first.rst, runs/cts-density.rst |
+| registers on port paths | within 30 ps of the mean arrival | 17.8 ps after the clock tree; 71.6 ps on global-route parasitics; at 0.45, 30.2 ps after the clock tree | runs/cts-trim.rst, runs/grt-first.rst, runs/cts-density.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | none after the clock tree and after global route; at 0.45, 29 after the clock tree | runs/cts-trim.rst, runs/grt-first.rst, runs/cts-density.rst |
 | shift mode at 100 MHz | met | not timed; SCAN PASS through all sixteen chains on the clock tree's database | tb/scan |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
@@ -66,9 +66,9 @@ and the plan's Size section says where the rest lies.
 
 - Detailed routing did not converge on the placement at density 0.65 (47,568 violations after 1 h 33 min, 38.9 GB),
   because cells were packed into tiles of up to 77% cell area. The flow now places at 0.45. Its clock tree stage
-  was stopped in hold repair (port registers within 15.4 ps for `clk` and 29.3 ps for `ring_clk` after the trim,
-  one SRAM clocked 0.4 ps after its registers, setup -131.5 ps after repair on `p3_rsp_ready` into a clock gate's
-  enable), and its global route and detailed route have not run (runs/cts-density.rst).
+  ends at -131.8 ps of setup on `p3_rsp_ready` into a clock gate's enable, hold +9.9 ps with 29 buffers on SRAM
+  inputs, and `clk` port registers 30.2 ps from their mean (0.2 ps over the bar). Its global route and detailed route
+  have not run (runs/cts-density.rst).
 - Setup at global route (0.65) missed by 139.7 ps on a rerouted wire of the register block and by up to 88.6 ps on
   input ports whose hold buffers sit in front of a clock gate's enable (runs/grt-first.rst).
 - On global-route parasitics the port registers of `clk` spread 71.6 ps from their mean, because one leaf buffer sits
