@@ -13,7 +13,10 @@ SIGNOFF ?= signoff
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
 SDC_DIR ?= constraints
-THREADS := 8
+# Thread counts are fixed, because placement, the clock tree and repair give the same result only at
+# the same count. Detailed routing runs on more threads and its count is part of its stamp.
+THREADS := 4
+ROUTE_THREADS := 8
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -33,7 +36,7 @@ STREAM_LEFS := $(foreach tag,$(VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 STREAM_GDS := $(foreach tag,$(VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-export FLOW_HOME BUILD SDC_DIR THREADS TOP RTL_FILES CLOCK_PERIOD_PS PLACE_DENSITY
+export FLOW_HOME BUILD SDC_DIR THREADS ROUTE_THREADS TOP RTL_FILES CLOCK_PERIOD_PS PLACE_DENSITY
 export CTS_SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS
 export FLOW_DIR := flow
 
@@ -94,8 +97,8 @@ $(eval $(call stage,place,$(BUILD)/pdn.odb,$(PLACE_DENSITY),flow/stitch.tcl))
 $(eval $(call stage,detail,$(BUILD)/place.odb,))
 $(eval $(call stage,cts,$(BUILD)/detail.odb,$(CTS_SETTINGS),flow/repair.tcl flow/reports.tcl flow/fanout.tcl flow/trim.tcl flow/restitch.tcl))
 $(eval $(call stage,grt,$(BUILD)/cts.odb,$(GRT_SETTINGS),flow/repair.tcl flow/reports.tcl flow/outline.tcl))
-$(eval $(call stage,route,$(BUILD)/grt.odb,))
-$(eval $(call stage,eco,$(BUILD)/route.odb,,flow/repair.tcl flow/reports.tcl))
+$(eval $(call stage,route,$(BUILD)/grt.odb,$(ROUTE_THREADS)))
+$(eval $(call stage,eco,$(BUILD)/route.odb,$(ROUTE_THREADS),flow/repair.tcl flow/reports.tcl))
 $(eval $(call stage,final,$(BUILD)/eco.odb,,flow/reports.tcl))
 
 # GDS of the final database, streamed by KLayout with the platform's layer map

@@ -2,6 +2,8 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/reports.tcl
 set ::clock_tree_built 1
+# detailed routing runs on its own thread count (a setting of its stage)
+set_thread_count $::env(ROUTE_THREADS)
 load_design $build/route.odb
 set block [ord::get_db_block]
 

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
+# detailed routing runs on its own thread count (a setting of its stage)
+set_thread_count $::env(ROUTE_THREADS)
 load_design $build/grt.odb
 set block [ord::get_db_block]
 
