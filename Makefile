@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all flow ci ci-function check tech picture picture-units clean-flow signoff final-checks picture-routed FORCE
+.PHONY: all flow ci ci-function check tech picture picture-units clean-flow signoff final-checks picture-routed route-first-pass drc-cells FORCE
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
@@ -143,6 +143,15 @@ ci: ci-function $(BUILD)/place.odb
 
 ci-function:
 	$(SIGNOFF) run signoff/lpm.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# probe of routing violations: the detailed route's first pass alone on the global-route database,
+# then its violations counted by the cell under each one (make drc-cells RPT=... for another report)
+RPT ?= $(BUILD)/route_first_pass_drc.rpt
+route-first-pass: $(BUILD)/grt.odb
+	$(OPENROAD) -no_init -exit flow/route_first_pass.tcl > $(BUILD)/route_first_pass.log 2>&1 || { tail -20 $(BUILD)/route_first_pass.log; exit 1; }
+
+drc-cells:
+	ODB=$(BUILD)/grt.odb RPT=$(RPT) $(OPENROAD) -no_init -exit -threads 2 flow/drc_cells.tcl 2>&1 | tee $(BUILD)/drc_cells.txt
 
 clean-flow:
 	rm -rf $(BUILD)

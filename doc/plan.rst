@@ -368,10 +368,17 @@ every path from the port, and scan inputs get their hold buffers directly in fro
 only the shift path.
 
 Scan uses sixteen chains, stitched by placement order after global placement. Chains 0 to 14 hold the ``clk``
-flip-flops, about 966 each, and chain 15 holds the ``ring_clk`` flip-flops, so no chain crosses a clock domain. After
+flip-flops, about 956 each, and chain 15 holds the ``ring_clk`` flip-flops, so no chain crosses a clock domain. Every
+scan port stands on the north edge and has half a cycle outside the block in mode ``func``, so each chain begins and
+ends on the flip-flops of its domain nearest its own two ports; between them it takes one compact region, in 10 um
+bands from south to north. The long links from the ends into the region are paths between registers. After
 the clock tree each chain keeps its flip-flops, its first and its last, and the rest are put in order of their clock
 leaf net, so that neighbours on a chain share their whole clock path and scan inputs need few hold buffers. The
-scan flip-flop SDFHx1 has only an inverted output, so every chain inverts at each stage. No chain ends on a
+scan flip-flops SDFHx2 to SDFHx4 have only an inverted output, so every chain inverts at each stage. A flip-flop of
+drive 1 becomes an SDFHx2, because SDFHx1 brings its D and SI pins as M2 bars on one track whose ends stand 31 nm
+apart, the M2 end-to-end spacing: a via on either pin then breaks the M2 end-of-line keep-out, and the first pass of
+detailed routing left about one such violation for each scan flip-flop. SDFHx2 has both pins on M1 and is 0.054 um
+wider. No chain ends on a
 synchronizer's first stage. The four flip-flops of the two reset synchronizers need an asynchronous clear, and the
 only such cell, DFFASRHQNx1, has no scan twin. The flow frees that cell for those four flip-flops alone and keeps
 them off the chains. ``scan_en`` is held by case analysis in both modes, so the flow gives it its own tree of BUFx4

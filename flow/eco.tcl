@@ -74,8 +74,43 @@ if {[dict size $changed]} {
   }
 }
 global_route -end_incremental
+
+# Detailed routing of the round. The router can stop on a pin without an access point (DRT-1231) on
+# a net that the round did not touch; that net's wires are then destroyed as well and the route is
+# run again, at most three times.
+proc route_round {build} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      error "ECO detailed route failed: $message"
+    }
+    set block [ord::get_db_block]
+    foreach {line pin} $pins {
+      set net NULL
+      if {[regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name] && [set inst [$block findInst $inst_name]] ne "NULL"} {
+        set net [[$inst findITerm $term_name] getNet]
+      } elseif {[set bterm [$block findBTerm $pin]] ne "NULL"} {
+        set net [$bterm getNet]
+      }
+      if {$net eq "NULL"} {
+        error "ECO detailed route: no net found for pin $pin"
+      }
+      puts "ECO route attempt $attempt: pin $pin without access point, wires of [$net getName] destroyed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "ECO detailed route failed three times"
+}
 if {[dict size $changed]} {
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  route_round $build
 }
 set tag [first_vt_tag]
 filler_placement [list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag]

@@ -8,7 +8,11 @@ proc repair_scan_hold {margin estimate} {
   set master [[ord::get_db] findMaster [lindex [read_list hold_buffers] 0]]
   set pins {}
   foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
-    lappend pins [get_full_name $cell]/SI
+    set pin [get_full_name $cell]/SI
+    if {[[sta::sta_to_db_pin [get_pins $pin]] getNet] eq "NULL"} {
+      error "scan input $pin is not connected"
+    }
+    lappend pins $pin
   }
   set step 12.0
   set total 0
@@ -36,6 +40,8 @@ proc repair_scan_hold {margin estimate} {
         [$buffer findITerm Y] connect $out
         $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
         $buffer setPlacementStatus PLACED
+        # Setup repair in a later stage removed such a buffer and left the SI pin without a net.
+        $buffer setDoNotTouch 1
         set net $out
       }
       incr added $count

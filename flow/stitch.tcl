@@ -54,9 +54,60 @@ dict for {domain insts} $domains {
   }
 }
 
+# chain ends
+# Every scan port stands on the north edge, and in mode func it has half a cycle outside the block,
+# so each chain begins and ends on the flops of its domain nearest its own ports: the last flop of
+# each chain first, then the first, chain by chain. A chain's last flop is never a synchronizer's
+# first stage. The long links from the ends into the chain's region are register to register.
+proc port_location {name} {
+  lassign [[[ord::get_db_block] findBTerm $name] getFirstPinLocation] found x y
+  if {!$found} {
+    error "scan port $name is not placed"
+  }
+  return [list $x $y]
+}
+proc nearest_flop {insts location skip} {
+  lassign $location px py
+  set best ""
+  foreach inst $insts {
+    if {[dict exists $skip $inst]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no flop left for a chain end"
+  }
+  return $best
+}
+proc chain_ends {insts first_chain count domain_of} {
+  set used {}
+  set firsts {}
+  set lasts {}
+  set first_stages {}
+  foreach inst $insts {
+    if {[first_stage $inst $domain_of]} {
+      dict set first_stages $inst 1
+    }
+  }
+  for {set chain $first_chain} {$chain < $first_chain + $count} {incr chain} {
+    set synchronizers [dict merge $first_stages $used]
+    set last [nearest_flop $insts [port_location "scan_out\[$chain\]"] $synchronizers]
+    dict set used $last 1
+    set first [nearest_flop $insts [port_location "scan_in\[$chain\]"] $used]
+    dict set used $first 1
+    lappend firsts $first
+    lappend lasts $last
+  }
+  return [list $firsts $lasts $used]
+}
+
 # chain order
-# Flops are taken in 10 um bands from south to north, alternately west to east and back, and each
-# domain's sequence is cut into equal chains, so every chain covers one compact region.
+# Between its ends each chain takes one compact region: the rest of the domain's flops are taken in
+# 10 um bands from south to north, alternately west to east and back, and cut into equal parts.
 proc placed_order {insts} {
   set keyed {}
   foreach inst $insts {
@@ -67,16 +118,20 @@ proc placed_order {insts} {
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
-
-set chains {}
-set ring_order [placed_order [dict get $domains ring_clk]]
-set core_order [placed_order [dict get $domains clk]]
-set core_chains 15
-set length [expr {int(ceil([llength $core_order] / double($core_chains)))}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend chains [lrange $core_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+proc domain_chains {insts first_chain count domain_of} {
+  lassign [chain_ends $insts $first_chain $count $domain_of] firsts lasts used
+  set order [placed_order [lmap inst $insts { expr {[dict exists $used $inst] ? [continue] : $inst} }]]
+  set length [expr {int(ceil([llength $order] / double($count)))}]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend chains [concat [lindex $firsts $chain] \
+      [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] [lindex $lasts $chain]]
+  }
+  return $chains
 }
-lappend chains $ring_order
+set core_chains 15
+set chains [domain_chains [dict get $domains clk] 0 $core_chains $domain_of]
+lappend chains {*}[domain_chains [dict get $domains ring_clk] $core_chains 1 $domain_of]
 
 # stitching
 set stitched {}

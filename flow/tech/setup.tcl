@@ -83,6 +83,15 @@ foreach cell $cells {
     lappend dont_use $cell
   }
 }
+# gates whose pins the detailed router reaches badly
+# In the first pass of detailed routing on the full block, the cells of these five families left 0.96
+# to 1.95 violations each, mostly M2 end-of-line keep-outs at their pins, and every other cell 0.51
+# or fewer. Synthesis maps their functions to other gates.
+foreach cell $cells {
+  if {[regexp {^(AO221|AO222|AO32|OA222|OA33)x\d+_ASAP7_75t_\w+$} $cell]} {
+    lappend dont_use $cell
+  }
+}
 set dont_use [lsort -unique $dont_use]
 write_list $out_dir/dont_use.txt $dont_use
 
