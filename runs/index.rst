@@ -136,3 +136,30 @@ area without the macros.
      - 0
      - 32,894 after the first pass
      - not recorded
+   * - :doc:`route-pin-access`
+     - 2ccfcf0
+     - first pass of detailed route alone, violations counted by cell
+     - not read
+     - not read
+     - not read
+     - 0
+     - 42,308 after the first pass (33,736 in the report)
+     - 42,783
+   * - :doc:`scan-ends`
+     - eb90df4
+     - detailed placement (trial with SDFHx2, stopped at the clock tree)
+     - -210.5 (scan output)
+     - -440.5
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`grt-scan-hold`
+     - eb90df4
+     - global route, stopped in hold repair
+     - -28.9 (after setup repair)
+     - -286.0
+     - not read
+     - not read
+     - not run
+     - not recorded
