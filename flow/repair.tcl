@@ -40,8 +40,6 @@ proc repair_scan_hold {margin estimate} {
         [$buffer findITerm Y] connect $out
         $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
         $buffer setPlacementStatus PLACED
-        # Setup repair in a later stage removed such a buffer and left the SI pin without a net.
-        $buffer setDoNotTouch 1
         set net $out
       }
       incr added $count

@@ -18,5 +18,12 @@ at global route started from -306.7 ps and ended at -28.9 ps (TNS -286.0 ps, 30 
 Fix
 ---
 
-The scan hold repair marks its buffers do-not-touch, so that later repair keeps them, and it stops
-with a plain error naming the pin if any SI pin has no net when it starts. Not yet run again.
+The first fix marked the scan hold buffers do-not-touch. The clock-tree stage then stopped in hold
+repair, on a net whose only other load was such a buffer::
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'slice_result\[111\]_reg/QN'.
+
+so the mark was taken off again. Setup repair at global route and in the ECO round now runs with
+``-skip_buffer_removal``, and the scan hold repair stops with a plain error naming the pin if any SI
+pin has no net when it starts.
