@@ -32,8 +32,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-# Buffers stay, as at global route, where removing one left a scan input without a net.
-repair_timing -setup -repair_tns 100 -max_passes 20 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -max_passes 20
 repair_hold 0
 
 set changed {}

@@ -32,8 +32,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 
 # repair on global route parasitics, setup at the slow corner and hold at both
 repair_design
-# Buffers stay: setup repair here once removed a scan hold buffer and left its SI pin without a net.
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50 -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50
 repair_hold $::env(GRT_HOLD_MARGIN_PS)
 
 # legalize and reroute what moved

@@ -3,6 +3,15 @@
 # register's functional loads; a scan input's own path matters only in mode shift, at 10 ns. Each
 # pass puts in front of every SI pin short of the margin as many hold buffers as its shortfall
 # needs at the delay that one buffer is taken to give, and the next pass uses the delay measured.
+proc scan_hold_name {block} {
+  while {1} {
+    set name scan_hold_[incr ::scan_hold_serial]
+    if {[$block findInst $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
 proc repair_scan_hold {margin estimate} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex [read_list hold_buffers] 0]]
@@ -31,9 +40,10 @@ proc repair_scan_hold {margin estimate} {
       set inst [$iterm getInst]
       set net [$iterm getNet]
       for {set i 0} {$i < $count} {incr i} {
-        incr ::scan_hold_serial
-        set buffer [odb::dbInst_create $block $master scan_hold_$::scan_hold_serial]
-        set out [odb::dbNet_create $block scan_hold_${::scan_hold_serial}_net]
+        # Names count on from those that earlier stages left in the database.
+        set name [scan_hold_name $block]
+        set buffer [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block ${name}_net]
         $iterm disconnect
         $iterm connect $out
         [$buffer findITerm A] connect $net

@@ -1,29 +1,44 @@
-Global route stopped by an open scan input
-==========================================
+Global route stopped by the scan hold repair
+============================================
 
-The global-route stage on the clock-tree database of the frozen RTL (commit eb90df4, run B of
-:doc:`cts-enables` rebuilt with the trim script of commit 2b69568, 4 threads) stopped in hold repair::
+The global-route stage stopped in hold repair twice, first on the clock-tree database of the frozen
+RTL (commit eb90df4, run B of :doc:`cts-enables` rebuilt with the trim script of commit 2b69568, 4
+threads)::
 
    [INFO RSZ-0059] Removed 27 buffers.
    [INFO RSZ-0049] Cloned 18 instances.
    [WARNING RSZ-0062] Unable to repair all setup violations.
    [ERROR ODB-0440] Attempt to connect iterm lane_probe\[273\]_reg/SI to a null net
 
-In the clock-tree database that SI pin is driven by ``scan_hold_57``, a hold buffer that the
-clock-tree stage had put in front of it. Setup repair at global route had just removed 27 buffers,
-and the SI pin had no net when the scan hold repair came to it; that ``scan_hold_57`` was among the
-removed buffers is inferred, not checked, since the stopped session wrote no database. Setup repair
-at global route started from -306.7 ps and ended at -28.9 ps (TNS -286.0 ps, 30 endpoints).
+and then on that of :doc:`cts-barred-cells` (commit a845887), after a setup repair that removed no
+buffer::
 
-Fix
----
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [ERROR ODB-0440] Attempt to connect iterm port_result\[342\]_reg/SI to a null net
 
-The first fix marked the scan hold buffers do-not-touch. The clock-tree stage then stopped in hold
-repair, on a net whose only other load was such a buffer::
+Cause
+-----
+
+The scan hold repair named its buffers and nets ``scan_hold_N`` and ``scan_hold_N_net`` with a
+count that started at 1 in every stage. At global route the names of the clock-tree stage's buffers
+were taken, ``odb::dbNet_create`` returned no net for a taken name, and the SI pin was then connected
+to it. In the clock-tree database ``lane_probe[273]_reg/SI`` is driven by ``scan_hold_57``, one of
+those names.
+
+Two wrong fixes came first, on the guess that setup repair had removed a scan hold buffer: marking
+the buffers do-not-touch, which stopped hold repair in the clock-tree stage on a net whose other load
+was such a buffer::
 
    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'slice_result\[111\]_reg/QN'.
 
-so the mark was taken off again. Setup repair at global route and in the ECO round now runs with
-``-skip_buffer_removal``, and the scan hold repair stops with a plain error naming the pin if any SI
-pin has no net when it starts.
+and setup repair with ``-skip_buffer_removal``, which gave the second stop above. Both are taken
+out again.
+
+Fix
+---
+
+The scan hold repair takes the next name that neither an instance nor a net of the database holds,
+and stops with a plain error naming the pin if any SI pin has no net when it starts. In the clock-tree
+stage, the first to add scan hold buffers, the names and so the result stay as before. Global route on
+the clock-tree database of :doc:`cts-barred-cells` with this fix: see that record.
