@@ -31,13 +31,16 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
   -digits 1 > $build/grt_setup_before.rpt
 
 # repair on global route parasitics, setup at the slow corner and hold at both
+# The router follows every change of the repairs from here, as in the platform's own flow. Started
+# after the repairs, incremental routing once stopped in detailed placement with signal 11 in
+# GlobalRouter::addDirtyNet, after hold repair had added nets that the router did not know.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50
 repair_hold $::env(GRT_HOLD_MARGIN_PS)
 
 # legalize and reroute what moved
 set_placement_padding -global -left 1 -right 1
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
 check_placement -verbose

@@ -40,5 +40,6 @@ Fix
 
 The scan hold repair takes the next name that neither an instance nor a net of the database holds,
 and stops with a plain error naming the pin if any SI pin has no net when it starts. In the clock-tree
-stage, the first to add scan hold buffers, the names and so the result stay as before. Global route on
-the clock-tree database of :doc:`cts-barred-cells` with this fix: see that record.
+stage, the first to add scan hold buffers, the names and so the result stay as before. With this fix the
+global-route stage passed hold repair on the clock-tree database of :doc:`cts-barred-cells` and then
+stopped in legalization (:doc:`route-barred-cells`).

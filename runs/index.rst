@@ -163,3 +163,21 @@ area without the macros.
      - not read
      - not run
      - not recorded
+   * - :doc:`cts-barred-cells`
+     - eb90df4
+     - clock tree (4 threads), five gate families barred, new chain ends
+     - -166.3
+     - -566.4
+     - +10.0
+     - not run
+     - not run
+     - 43,543
+   * - :doc:`route-barred-cells`
+     - eb90df4
+     - global route (stopped in legalization after repair) and the first pass of detailed route (stopped at 70% or later)
+     - -128.7 (global route, after repair)
+     - -753.3 (after setup repair)
+     - +5.0 (after hold repair)
+     - 0
+     - 20,100 at 70% of the first pass (26,476 in route-density)
+     - not recorded
