@@ -374,15 +374,15 @@ ends on the flip-flops of its domain nearest its own two ports; between them it 
 bands from south to north. The long links from the ends into the region are paths between registers. After
 the clock tree each chain keeps its flip-flops, its first and its last, and the rest are put in order of their clock
 leaf net, so that neighbours on a chain share their whole clock path and scan inputs need few hold buffers. The
-scan flip-flops SDFHx2 to SDFHx4 have only an inverted output, so every chain inverts at each stage. A flip-flop of
-drive 1 becomes an SDFHx2, because SDFHx1 brings its D and SI pins as M2 bars on one track whose ends stand 31 nm
-apart, the M2 end-to-end spacing: a via on either pin then breaks the M2 end-of-line keep-out, and the first pass of
-detailed routing left about one such violation for each scan flip-flop. SDFHx2 has both pins on M1 and is 0.054 um
-wider. No chain ends on a
+scan flip-flop SDFHx1 has only an inverted output, so every chain inverts at each stage. No chain ends on a
 synchronizer's first stage. The four flip-flops of the two reset synchronizers need an asynchronous clear, and the
 only such cell, DFFASRHQNx1, has no scan twin. The flow frees that cell for those four flip-flops alone and keeps
 them off the chains. ``scan_en`` is held by case analysis in both modes, so the flow gives it its own tree of BUFx4
 with at most 24 loads a buffer. In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
+
+Synthesis leaves out the gate families AO221, AO222, AO32, OA222 and OA33 in every drive and vt. In the first pass of
+detailed routing each of their cells left 0.96 to 1.95 violations at its pins, against 0.51 or fewer for any other
+cell, and without them the netlist of commit eb90df4 has 89,796 cells in place of 87,716, 0.6% more area.
 
 Floorplan
 ---------
