@@ -174,10 +174,10 @@ area without the macros.
      - 43,543
    * - :doc:`route-barred-cells`
      - eb90df4
-     - global route (stopped in legalization after repair) and the first pass of detailed route (stopped at 70% or later)
+     - global route (stopped in legalization after repair) and the first pass of detailed route (not ended at 80%)
      - -128.7 (global route, after repair)
      - -753.3 (after setup repair)
      - +5.0 (after hold repair)
      - 0
-     - 20,100 at 70% of the first pass (26,476 in route-density)
+     - 20,668 at 80% of the first pass (27,710 in route-density)
      - not recorded

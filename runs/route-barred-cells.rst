@@ -35,8 +35,11 @@ run is RTL 2ccfcf0 with the five families in the netlist):
    * - 70%
      - 26,476
      - 20,100
+   * - 80%
+     - 27,710
+     - 20,668
 
-So far about 24% fewer violations at each point. Memory at 70% was 36.6 GB. The final count and a
+So far 21% to 25% fewer violations at each point. Memory at 80% was 36.7 GB, 1 h 22 min into the pass. The final count and a
 count by cell are open.
 
 Global-route stage

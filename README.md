@@ -17,7 +17,7 @@ the north-east.
 route ran through on the RTL of commit 2ccfcf0), and the CI checks pass on the placed block. Detailed routing does not converge yet: its first pass left 33,000 to 42,000 violations on the RTL of commit
 2ccfcf0, and a second pass would take about three hours (runs/route-density.rst, runs/route-adjust.rst). A count of
 those violations by cell (runs/route-pin-access.rst) put a quarter of them on five gate families at 5% of the cells,
-and the flow now bars them; on the netlist without them the first pass counted about 24% fewer violations at each point up to 70% of the pass, where the record ends (runs/route-barred-cells.rst). There is no routed
+and the flow now bars them; on the netlist without them the first pass counted 21% to 25% fewer violations at each point up to 80% of the pass, where the record ends (runs/route-barred-cells.rst). There is no routed
 database, so the ECO round, fill, the GDS, the whole sign-off run and the hand-off views are not done. RTL freeze is
 declared at commit eb90df4 (see below). Figures in this file come from the commits that the named run records give;
 the newest are from commits a845887 and 54ec74f (runs/cts-barred-cells.rst, runs/route-barred-cells.rst).
@@ -46,7 +46,7 @@ placement or global-route parasitics and the SRAM's typical-only model with a 10
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
 | starting utilization | 53% of the L | 53.0% of an L of 76,995 um2 in a 369.7 by 264.1 um box | runs/placement-first.rst |
-| routability | detailed route converges | not converged: 42,308 violations after the first pass on the placement at 0.45 (47,568 at 0.65; 32,894 with global-route adjustments of 0.6 on M2 and 0.45 on M3), RTL 2ccfcf0; with the five gate families barred (RTL eb90df4) 20,100 at 70% of the first pass, against 26,476 at that point before; the pass was not finished | runs/route-density.rst, runs/route-adjust.rst, runs/route-pin-access.rst, runs/route-barred-cells.rst |
+| routability | detailed route converges | not converged: 42,308 violations after the first pass on the placement at 0.45 (47,568 at 0.65; 32,894 with global-route adjustments of 0.6 on M2 and 0.45 on M3), RTL 2ccfcf0; with the five gate families barred (RTL eb90df4) 20,668 at 80% of the first pass, against 27,710 at that point before; the pass was not finished | runs/route-density.rst, runs/route-adjust.rst, runs/route-pin-access.rst, runs/route-barred-cells.rst |
 | SLVT share | at most 32% of cells | 12.0% on the legalized placement of commit a845887 | floorplan check, runs/cts-barred-cells.rst |
 | signal layers | M1 to M7 | M2 to M7 at global route, zero overflow (commit a845887) | runs/route-barred-cells.rst |
 | static IR drop | at most 3% per rail | not run | |
@@ -88,7 +88,7 @@ and the plan's Size section says where the rest lies.
   after the first pass), density 0.45 (42,308, and about three hours a pass after that), and global-route adjustments
   of 0.6 on M2 and 0.45 on M3 (32,894, 22% fewer, at 106 ps more setup before repair). Two thirds of the violations
   are on M2, led by its end-of-line keep-out at the cells' pins. The fourth attempt, with the five worst gate families
-  barred, counted about 24% fewer at each point up to 70% of its first pass, which had not ended when the records
+  barred, counted 21% to 25% fewer at each point up to 80% of its first pass, which had not ended when the records
   were written (runs/route-barred-cells.rst). About 4,700 violations lie on no cell, many in the columns beside the SRAMs' pin
   edges. The router's DRC report holds 33,736 violations where its log counts 42,308; the cause is not known.
 - Setup after the clock tree at commit a845887: -166.3 ps, from the input port `p3_req_valid` into the enable of port
