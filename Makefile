@@ -17,6 +17,10 @@ SDC_DIR ?= constraints
 # the same count. Detailed routing runs on more threads and its count is part of its stamp.
 THREADS := 4
 ROUTE_THREADS := 8
+# Last detailed-route pass (0 is the first). The first pass alone takes about 1.5 hours at 8 threads and
+# each later pass on this block took longer, so the first full pass stops after the first and takes its
+# violations on to sign-off as listed misses; an empty value runs the router to its own end.
+ROUTE_END_ITER := 0
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -36,7 +40,7 @@ STREAM_LEFS := $(foreach tag,$(VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 STREAM_GDS := $(foreach tag,$(VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-export FLOW_HOME BUILD SDC_DIR THREADS ROUTE_THREADS TOP RTL_FILES CLOCK_PERIOD_PS PLACE_DENSITY
+export FLOW_HOME BUILD SDC_DIR THREADS ROUTE_THREADS ROUTE_END_ITER TOP RTL_FILES CLOCK_PERIOD_PS PLACE_DENSITY
 export CTS_SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS
 export FLOW_DIR := flow
 
@@ -97,8 +101,8 @@ $(eval $(call stage,place,$(BUILD)/pdn.odb,$(PLACE_DENSITY),flow/stitch.tcl))
 $(eval $(call stage,detail,$(BUILD)/place.odb,))
 $(eval $(call stage,cts,$(BUILD)/detail.odb,$(CTS_SETTINGS),flow/repair.tcl flow/reports.tcl flow/fanout.tcl flow/trim.tcl flow/restitch.tcl))
 $(eval $(call stage,grt,$(BUILD)/cts.odb,$(GRT_SETTINGS),flow/repair.tcl flow/reports.tcl flow/outline.tcl))
-$(eval $(call stage,route,$(BUILD)/grt.odb,$(ROUTE_THREADS)))
-$(eval $(call stage,eco,$(BUILD)/route.odb,$(ROUTE_THREADS),flow/repair.tcl flow/reports.tcl))
+$(eval $(call stage,route,$(BUILD)/grt.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
+$(eval $(call stage,eco,$(BUILD)/route.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER),flow/repair.tcl flow/reports.tcl))
 $(eval $(call stage,final,$(BUILD)/eco.odb,,flow/reports.tcl))
 
 # GDS of the final database, streamed by KLayout with the platform's layer map

@@ -75,13 +75,17 @@ if {[dict size $changed]} {
 }
 global_route -end_incremental
 
-# Detailed routing of the round. The router can stop on a pin without an access point (DRT-1231) on
+# Detailed routing of the round, up to the pass that ROUTE_END_ITER names. The router can stop on a pin without an access point (DRT-1231) on
 # a net that the round did not touch; that net's wires are then destroyed as well and the route is
 # run again, at most three times.
 proc route_round {build} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
+    set passes {}
+    if {$::env(ROUTE_END_ITER) ne ""} {
+      set passes [list -droute_end_iter $::env(ROUTE_END_ITER)]
+    }
+    set failed [catch {detailed_route {*}$passes -output_drc $build/eco_drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return

@@ -5,8 +5,13 @@ set_thread_count $::env(ROUTE_THREADS)
 load_design $build/grt.odb
 set block [ord::get_db_block]
 
-# detailed route along the global route's guides
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -drc_report_iter_step 5 -verbose 1
+# detailed route along the global route's guides, up to the pass that ROUTE_END_ITER names
+set passes {}
+if {$::env(ROUTE_END_ITER) ne ""} {
+  set passes [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+detailed_route {*}$passes -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -drc_report_iter_step 5 \
+  -verbose 1
 if {![grt::have_detailed_routes]} {
   error "detailed route left nets unrouted"
 }
