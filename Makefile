@@ -21,6 +21,9 @@ ROUTE_THREADS := 8
 # each later pass on this block took longer, so the first full pass stops after the first and takes its
 # violations on to sign-off as listed misses; an empty value runs the router to its own end.
 ROUTE_END_ITER := 0
+# The ECO round (repair on extracted parasitics and a detailed route of the changed nets) is left out of
+# the first full pass, whose route ends with violations; 1 runs it.
+ECO_ROUND := 0
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -40,7 +43,7 @@ STREAM_LEFS := $(foreach tag,$(VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 STREAM_GDS := $(foreach tag,$(VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-export FLOW_HOME BUILD SDC_DIR THREADS ROUTE_THREADS ROUTE_END_ITER TOP RTL_FILES CLOCK_PERIOD_PS PLACE_DENSITY
+export FLOW_HOME BUILD SDC_DIR THREADS ROUTE_THREADS ROUTE_END_ITER ECO_ROUND TOP RTL_FILES CLOCK_PERIOD_PS PLACE_DENSITY
 export CTS_SETUP_MARGIN_PS CTS_HOLD_MARGIN_PS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS
 export FLOW_DIR := flow
 
@@ -102,7 +105,7 @@ $(eval $(call stage,detail,$(BUILD)/place.odb,))
 $(eval $(call stage,cts,$(BUILD)/detail.odb,$(CTS_SETTINGS),flow/repair.tcl flow/reports.tcl flow/fanout.tcl flow/trim.tcl flow/restitch.tcl))
 $(eval $(call stage,grt,$(BUILD)/cts.odb,$(GRT_SETTINGS),flow/repair.tcl flow/reports.tcl flow/outline.tcl))
 $(eval $(call stage,route,$(BUILD)/grt.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
-$(eval $(call stage,eco,$(BUILD)/route.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER),flow/repair.tcl flow/reports.tcl))
+$(eval $(call stage,eco,$(BUILD)/route.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_ROUND),flow/repair.tcl flow/reports.tcl))
 $(eval $(call stage,final,$(BUILD)/eco.odb,,flow/reports.tcl))
 
 # GDS of the final database, streamed by KLayout with the platform's layer map

@@ -23,6 +23,13 @@ report_endpoint_slacks $build/route_endpoints.txt 200
 report_port_registers $build/route_clock.rpt
 report_sram_branches $build/route_sram_branch.rpt
 
+# With ECO_ROUND at 0 the routed database passes on unchanged, after the reports above.
+if {!$::env(ECO_ROUND)} {
+  puts "ECO round left out (ECO_ROUND is 0)"
+  write_db $build/eco.odb
+  exit
+}
+
 # ECO round: setup and hold repair on the extracted parasitics
 # Every cell is recorded first, so that only new or resized cells move and only their nets are
 # routed again.
