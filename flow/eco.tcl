@@ -123,8 +123,14 @@ proc route_round {build} {
 if {[dict size $changed]} {
   route_round $build
 }
-set tag [first_vt_tag]
-filler_placement [list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag]
+# The placer fills each gap with fillers of its neighbours' threshold voltage, so every group needs its
+# own (DPL-0050 "No fillers found for RVTN" with the first group's alone).
+set fillers {}
+foreach group [read_list vt_groups] {
+  set tag [lindex $group 1]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -15,6 +15,8 @@ detailed_route {*}$passes -output_drc $build/route_drc.rpt -output_maze $build/r
 if {![grt::have_detailed_routes]} {
   error "detailed route left nets unrouted"
 }
+# the routed database before fill, so that a later step's failure does not lose the route
+write_db $build/route_unfilled.odb
 
 # antennas
 # The ASAP7 technology LEF states no antenna rules and the platform has no diode cell, so the check
@@ -23,8 +25,14 @@ check_antennas -report_file $build/route_antennas.rpt
 
 # filler cells in every gap of every row
 # Only plain fillers go in after routing, because decap cells can break spacing to the wires.
-set tag [first_vt_tag]
-filler_placement [list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag]
+# The placer fills each gap with fillers of its neighbours' threshold voltage, so every group needs its
+# own (DPL-0050 "No fillers found for RVTN" with the first group's alone).
+set fillers {}
+foreach group [read_list vt_groups] {
+  set tag [lindex $group 1]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
