@@ -49,16 +49,20 @@ module lpm_port
   assign accept_valid = accept;
   assign accept_tag = req_tag;
 
+  // The gate opens while the port is ready (req_ready, a register), and req_valid picks the cycle at the
+  // registers' inputs, so that the input port never reaches a gate's enable. Under the gate req_valid is accept.
   lpm_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (req_ready),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    request_key <= req_key;
-    request_lookup <= next_lookup;
+    if (req_valid) begin
+      request_key <= req_key;
+      request_lookup <= next_lookup;
+    end
   end
 
   // A lookup stays in the request register until it moves to the issue register, because hash stage 2 and the
