@@ -436,3 +436,7 @@ The RTL is frozen at commit eb90df4. The clock tree runs on the full-size block 
 enables that followed a late signal in the same cycle were moved to load enables at the registers' inputs (commits
 ac712f5 and eb90df4, runs/cts-enables.rst). After freeze an RTL change needs a reason from a report, a review finding
 or a failing test, named in its commit.
+
+Changes after freeze: commit 21345dd opens the port's request gate on ``req_ready`` and loads the request register on
+``req_valid``, so that no input port reaches a gate enable. Its reason is the clock-tree report of commit a845887, in
+which ``p3_req_valid`` into that gate's enable was the worst setup path (runs/port-request-gate.rst).

@@ -181,3 +181,30 @@ area without the macros.
      - 0
      - 20,668 at 80% of the first pass (27,710 in route-density)
      - not recorded
+   * - :doc:`grt-scan-hold`, platform's order
+     - eb90df4
+     - global route with repair (4 threads)
+     - -129.8
+     - -881.7
+     - +4.3
+     - 0
+     - not run
+     - 43,582
+   * - :doc:`route-first-pass`
+     - eb90df4
+     - first pass of detailed route (8 threads), stopped at fill (DPL-0050), no database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 33,505 after the first pass
+     - not recorded
+   * - :doc:`port-request-gate`
+     - 21345dd
+     - global route with repair (4 threads)
+     - -79.3 (-71.3 after the clock tree)
+     - -989.6
+     - +1.8
+     - 0
+     - not run
+     - 43,782

@@ -37,8 +37,8 @@ items), coverage and mutants passed.
 Runs
 ----
 
-The new RTL through the flow of commit 08ec281 on 4 threads, in a build folder of its own, against
-the frozen RTL (commit eb90df4) on the same flow:
+The new RTL (commit 21345dd) through the flow of commit 08ec281 on 4 threads, in a build folder of
+its own, against the frozen RTL (commit eb90df4) on the same flow:
 
 .. list-table::
    :header-rows: 1
@@ -96,4 +96,5 @@ Open
   specification; the same flow gave 24.5 ps on the frozen RTL, so the tree's trim of early registers
   does not hold the spread against a changed placement.
 - Two hold buffers stand on SRAM inputs.
-- This RTL has not been routed; the first full pass (:doc:`route-first-pass`) is on RTL eb90df4.
+- The first routing pass on RTL eb90df4 was lost at fill (:doc:`route-first-pass`); the route stage
+  runs again on this change's global-route database.

@@ -1,0 +1,47 @@
+First routing pass of the full flow, lost at fill
+=================================================
+
+The route stage, on the global-route database of :doc:`grt-scan-hold` (frozen RTL eb90df4, five gate
+families barred, flow of commit 08ec281, 8 threads), ran the detailed route's first pass alone
+(``ROUTE_END_ITER`` 0: a second pass had taken about three hours on an older netlist,
+:doc:`route-density`, which no session leaves room for). The pass ended after 1 hour 43 minutes::
+
+       Completing 80% with 20879 violations.
+       Completing 90% with 20879 violations.
+       Completing 100% with 25271 violations.
+   [INFO DRT-0199]   Number of violations = 33505.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    486      0    378      0     80      0     27      0
+   EOL                  0   2013      0    363      0    182      0     16      0      6      0      0
+   Metal Spacing      292    864      0   1975      0    779      0    173      0     37      0      4
+   Recheck             12   4069      0   2882      0   1015      0    223      0     31      0      2
+   Short                0   3297    121    810     17    635     42    148     15    179      2     12
+   eolKeepOut           0  10086      0   1319      0    767      0     92      0     54      0      0
+   [INFO DRT-0267] cpu time = 11:47:04, elapsed time = 01:43:31, memory = 35549.27 (MB), peak = 37918.56 (MB)
+   Total wire length = 1326091 um.
+   Total number of vias = 1322159.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+33,505 violations against 42,308 on the RTL of commit 2ccfcf0 with the five gate families
+(:doc:`route-pin-access`), 21% fewer. The M2 end-of-line keep-out, still the largest kind, fell from
+15,783 to 10,086; shorts on M2 from 3,633 to 3,297.
+
+Cause and fix
+-------------
+
+The stage filled the rows with the first threshold-voltage group's fillers alone (LVT). The detailed
+placer fills a gap with fillers of its neighbours' group and stopped at the first RVT gap. The
+script wrote its database only after fill, so the routed result was lost.
+
+The route and ECO stages now pass the fillers of every group (commit a17f02d). On the same
+global-route database a test of fill alone placed 1,056,122 fillers and passed ``check_placement``.
+The route stage also writes ``route_unfilled.odb`` right after the detailed route, so that a failure
+after it keeps the route.
+
+Next run
+--------
+
+The route stage started again on the global-route database of :doc:`port-request-gate` (RTL of
+commit 21345dd), with the fill fix, at 8 threads.

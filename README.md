@@ -13,14 +13,16 @@ The placed block under its first clock tree, with cells coloured by unit (runs/c
 blue, merge units orange, slices 0 and 1 dark green, slices 2 and 3 light green, ternary table purple. The notch is at
 the north-east.
 
-**Not signed off.** The RTL and testbench are complete, the flow runs through the clock tree on the frozen RTL (global
-route ran through on the RTL of commit 2ccfcf0), and the CI checks pass on the placed block. Detailed routing does not converge yet: its first pass left 33,000 to 42,000 violations on the RTL of commit
-2ccfcf0, and a second pass would take about three hours (runs/route-density.rst, runs/route-adjust.rst). A count of
-those violations by cell (runs/route-pin-access.rst) put a quarter of them on five gate families at 5% of the cells,
-and the flow now bars them; on the netlist without them the first pass counted 21% to 25% fewer violations at each point up to 80% of the pass, where the record ends (runs/route-barred-cells.rst). There is no routed
-database, so the ECO round, fill, the GDS, the whole sign-off run and the hand-off views are not done. RTL freeze is
-declared at commit eb90df4 (see below). Figures in this file come from the commits that the named run records give;
-the newest are from commits a845887 and 54ec74f (runs/cts-barred-cells.rst, runs/route-barred-cells.rst).
+**Not signed off.** The RTL and testbench are complete, the flow runs through global route with repair, and the CI
+checks pass on the placed block. Detailed routing does not converge yet: its first pass left 33,505 violations on
+the frozen RTL with five gate families barred (42,308 before), and a second pass would take about three hours
+(runs/route-density.rst). The flow therefore stops the router after its first pass for the first full pass
+(`ROUTE_END_ITER`) and leaves the ECO round out (`ECO_ROUND`). That first pass ran to its end, and the stage then
+stopped at fill (DPL-0050, fillers of one threshold-voltage group only) before it wrote its database
+(runs/route-first-pass.rst); fill is fixed. One RTL change after freeze (commit 21345dd) takes the input port off
+the port's request gate enable, the worst path after the tree (runs/port-request-gate.rst). There is no routed
+database yet, so the GDS, the whole sign-off run and the hand-off views are not done. Figures in this file come from
+the commits that the named run records give; the newest are from commits 21345dd (RTL) and 08ec281 (flow).
 
 ## RTL freeze
 
@@ -30,29 +32,36 @@ as the block's worst setup paths, and commits ac712f5 and eb90df4 moved those si
 registers' inputs, with outputs unchanged cycle for cycle (runs/cts-enables.rst). From here on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit.
 
+Changes after freeze:
+
+- commit 21345dd: port request gate enabled by `req_ready`, request register loaded on `req_valid`. Reason: the
+  clock-tree report of commit a845887, where `p3_req_valid` into `u_port_3.u_request_gate.u_cell/ENA` was the worst
+  path (-166.3 ps, -129.8 ps after repair at global route). Bench, coverage and mutants pass on it; outputs are
+  unchanged cycle for cycle (runs/port-request-gate.rst).
+
 ## Targets and results
 
 Figures come from the runs named. Runs up to runs/route-density.rst used the RTL of commit 2ccfcf0; runs/cts-enables.rst
-used the RTL of commits ac712f5 and eb90df4. No figure below comes from a routed block: before routing they rest on
+used the RTL of commits ac712f5 and eb90df4, and runs/port-request-gate.rst that of commit 21345dd. No figure below comes from a routed block: before routing they rest on
 placement or global-route parasitics and the SRAM's typical-only model with a 10% derate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | after the clock tree -166.3 ps at commit a845887 (input port `p3_req_valid` into port 3's request gate), -45.5 ps in run B; at global route -128.7 ps after setup repair, same path (commit 54ec74f, stage stopped in legalization afterwards) | runs/cts-barred-cells.rst, runs/cts-enables.rst |
-| hold at SS and FF | 8 ps uncertainty | after the clock tree +10.0 ps at commit a845887; at global route +5.0 ps after hold repair (commit 54ec74f) | runs/cts-barred-cells.rst |
-| registers on port paths | within 30 ps of the mean arrival | `clk` 22.1 ps (SS) and 22.5 ps (FF) off the port registers' own mean after the clock tree at commit a845887 (59.3 ps in run B) | runs/cts-barred-cells.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | none after the clock tree at commit a845887 (SRAM clock lead 17.1 to 75.9 ps) | runs/cts-barred-cells.rst |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | at global route after repair -79.3 ps, TNS -989.6 ps (RTL 21345dd, slice 1 into `slice_result[214]_reg`); -129.8 ps on RTL eb90df4 (input port `p3_req_valid` into port 3's request gate, -166.3 ps after the tree) | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
+| hold at SS and FF | 8 ps uncertainty | at global route after hold repair +1.8 ps (RTL 21345dd), +4.3 ps (RTL eb90df4) | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
+| registers on port paths | within 30 ps of the mean arrival | `clk` 39.8 ps (SS) and 26.3 ps (FF) off the port registers' own mean at global route (RTL 21345dd); 24.5 and 27.0 ps on RTL eb90df4 | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 2 at global route (RTL 21345dd, SRAM clock lead 26.1 to 105.0 ps); none on RTL eb90df4 | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
 | shift mode at 100 MHz | met | not timed; SCAN PASS through all sixteen chains on the detailed placement of commit a845887 | tb/scan, runs/cts-barred-cells.rst |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
 | starting utilization | 53% of the L | 53.0% of an L of 76,995 um2 in a 369.7 by 264.1 um box | runs/placement-first.rst |
-| routability | detailed route converges | not converged: 42,308 violations after the first pass on the placement at 0.45 (47,568 at 0.65; 32,894 with global-route adjustments of 0.6 on M2 and 0.45 on M3), RTL 2ccfcf0; with the five gate families barred (RTL eb90df4) 20,668 at 80% of the first pass, against 27,710 at that point before; the pass was not finished | runs/route-density.rst, runs/route-adjust.rst, runs/route-pin-access.rst, runs/route-barred-cells.rst |
+| routability | detailed route converges | not converged: 33,505 violations after the first pass with the five gate families barred (RTL eb90df4, flow 08ec281, database lost at fill); 42,308 before on RTL 2ccfcf0 (47,568 at density 0.65; 32,894 with global-route adjustments of 0.6 on M2 and 0.45 on M3) | runs/route-first-pass.rst, runs/route-density.rst, runs/route-adjust.rst, runs/route-pin-access.rst |
 | SLVT share | at most 32% of cells | 12.0% on the legalized placement of commit a845887 | floorplan check, runs/cts-barred-cells.rst |
-| signal layers | M1 to M7 | M2 to M7 at global route, zero overflow (commit a845887) | runs/route-barred-cells.rst |
+| signal layers | M1 to M7 | M2 to M7 at global route, zero overflow (RTL 21345dd and eb90df4) | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
 | static IR drop | at most 3% per rail | not run | |
-| instances | about 50,000 (estimate) | 89,796 cells after synthesis (RTL eb90df4, flow of commit a845887 with the five gate families barred) | runs/cts-barred-cells.rst |
-| bench coverage | 90% of lines and branches | passed on RTL eb90df4 (`signoff run --only coverage`) | |
-| mutants | 26 of 30, 14 of 20 in control logic | passed on RTL eb90df4, the four unreachable survivors in `lpm_merge` of runs/mutants-first.rst | |
+| instances | about 50,000 (estimate) | 92,034 cells after synthesis (RTL 21345dd; 89,796 on RTL eb90df4), five gate families barred | runs/port-request-gate.rst, runs/cts-barred-cells.rst |
+| bench coverage | 90% of lines and branches | passed on RTL 21345dd (`make ci-function`) | runs/port-request-gate.rst |
+| mutants | 26 of 30, 14 of 20 in control logic | passed on RTL 21345dd (`make ci-function`); the four unreachable survivors in `lpm_merge` of runs/mutants-first.rst are from RTL eb90df4 | runs/port-request-gate.rst |
 | RC correlation, slack correlation, stage margins | 5%, 25 ps | not run, no routed block | |
 
 The instance count stays above the requirement's estimate. `LOOKUPS_IN_FLIGHT` is at the bottom of its range (12),
@@ -78,9 +87,14 @@ and the plan's Size section says where the rest lies.
   instance, 22% of the violations on 36% of the cell area).
 - Scan chains begin and end on the flip-flops nearest their own ports: 68 to 72 um from port to flip-flop, where the
   band stitch had left up to 559 um and a scan output at -210.5 ps (runs/scan-ends.rst).
+- Global route with repair runs through on the platform's order (incremental routing started before the repairs):
+  zero overflow, -129.8 ps and hold +4.3 ps on RTL eb90df4, -79.3 ps and hold +1.8 ps on RTL 21345dd
+  (runs/grt-scan-hold.rst, runs/port-request-gate.rst).
+- The first pass of detailed routing ran to its end in the route stage (33,505 violations, 1 h 43 min at 8 threads,
+  37.9 GB at its peak); fill then stopped the stage, and is fixed (runs/route-first-pass.rst).
 - The flow's ECO stage (`flow/eco.tcl`, which reroutes after clearing the wires of any net whose pin the router
   cannot reach), final stage, GDS rule and the targets `make signoff` and `make final-checks` are written; none has run
-  on a routed block.
+  on a routed block. The ECO round is left out while `ECO_ROUND` is 0.
 
 ## Open items
 
@@ -88,29 +102,26 @@ and the plan's Size section says where the rest lies.
   after the first pass), density 0.45 (42,308, and about three hours a pass after that), and global-route adjustments
   of 0.6 on M2 and 0.45 on M3 (32,894, 22% fewer, at 106 ps more setup before repair). Two thirds of the violations
   are on M2, led by its end-of-line keep-out at the cells' pins. The fourth attempt, with the five worst gate families
-  barred, counted 21% to 25% fewer at each point up to 80% of its first pass, which had not ended when the records
-  were written (runs/route-barred-cells.rst). About 4,700 violations lie on no cell, many in the columns beside the SRAMs' pin
-  edges. The router's DRC report holds 33,736 violations where its log counts 42,308; the cause is not known.
-- Setup after the clock tree at commit a845887: -166.3 ps, from the input port `p3_req_valid` into the enable of port
-  3's request gate, which is clocked 240 ps ahead of the reference register and has 156 ps inside the block; two hold
-  buffers past the input buffer add 53 ps (runs/cts-barred-cells.rst). The enable follows the input port in the same
-  cycle, the pattern that commits ac712f5 and eb90df4 removed from other gates; a load enable on the request registers
-  would need an RTL change after freeze, with this report as its reason.
-- The global-route stage has not run through on the frozen RTL. It stopped twice on scan hold buffer names taken by
-  the clock-tree stage (fixed, runs/grt-scan-hold.rst), and then in legalization after repair, with signal 11 inside
-  incremental global routing (runs/route-barred-cells.rst). The stage now starts incremental routing before the
-  repairs, as the platform's flow does; that order has not run.
-- With no routed block, the ECO round, fill, the GDS, the whole `signoff run` in both modes with its record
-  (runs/signoff.csv), the pending rows of its misses, IR drop, the correlation of RC and slack and the hand-off views
-  are not done.
-- In run B of runs/cts-enables.rst (RTL eb90df4) setup after the clock tree was -45.5 ps, because hold repair
-  puts buffers on input paths and one merge unit's response register was clocked 91 ps before the reference register.
+  barred, ended its first pass with 33,505 (runs/route-first-pass.rst). About 4,700 violations lie on no cell, many
+  in the columns beside the SRAMs' pin edges (count on RTL 2ccfcf0). The router's DRC report held 33,736 violations
+  where its log counted 42,308 on RTL 2ccfcf0; the cause is not known.
+- The first full pass stops the router after its first pass and leaves the ECO round out, so its routed block keeps
+  the first pass's violations. The route stage runs again on RTL 21345dd with the fill fix; no routed
+  database exists at this commit, so the GDS, the whole `signoff run` in both modes with its record (runs/signoff.csv),
+  the pending rows of its misses, IR drop, the correlation of RC and slack and the hand-off views are not done.
+- Setup at global route on RTL 21345dd: -79.3 ps, TNS -989.6 ps. The worst path ends in a BUFx24 into 67.9 fF with
+  534 ps of slew at `slice_result[214]_reg/D`, a wire across the block from slice 1 to the result register;
+  `p3_rsp_ready` into merge unit 3's response registers follows at -33.3 ps (runs/port-request-gate.rst). After the
+  clock tree a hold buffer behind `p2_req_valid`'s input buffer drove 23 loads (112.7 ps): hold repair still puts
+  buffers on input paths.
+- The `clk` port registers spread 39.8 ps from their own mean at the slow corner at global route on RTL 21345dd
+  (24.5 ps on RTL eb90df4), over the 30 ps of the specification; two hold buffers stand on SRAM inputs there.
 - `flow/check_clock.tcl` judges port registers against their own mean arrival. signoff's help describes its clocks
   check as counting from the mean clock arrival at the registers, which the project's check does not compute yet.
 - The logic of slices 2 and 3 is placed far from its SRAMs, and the window round the notch's inner corner is the most
   used part of the global route (87% of M2 and M3 at density 0.45).
-- CI takes about 37 minutes against an aim of 20 (placement 14, mutants 7, the early run 7). The bench runs the ring
-  clock at 10.008 ns so that its phase against the core clock sweeps.
+- CI takes about 47 minutes (2,849 s on the last landing) against an aim of 20 (placement, mutants and the early run
+  lead). The bench runs the ring clock at 10.008 ns so that its phase against the core clock sweeps.
 
 ## Documents
 
@@ -139,6 +150,9 @@ and the plan's Size section says where the rest lies.
     make final-checks    # the project's own checks of the final database
     make check           # floorplan and scan targets on the placed database
     make -f tb/bench.mk bench    # the twelve bench runs on Verilator
+
+`ROUTE_END_ITER` (0: the router's first pass only) and `ECO_ROUND` (0: no ECO round) are set for the first full
+pass; `make flow ROUTE_END_ITER= ECO_ROUND=1` runs the router to its own end and the ECO round.
 
 Each stage of the flow writes its database in build/flow and is redone only when the content of its
 inputs changes. Synthesis to global route runs on 4 threads and detailed routing on 8, and the results
