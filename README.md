@@ -116,8 +116,11 @@ and the plan's Size section says where the rest lies.
   buffers on input paths.
 - The `clk` port registers spread 39.8 ps from their own mean at the slow corner at global route on RTL 21345dd
   (24.5 ps on RTL eb90df4), over the 30 ps of the specification; two hold buffers stand on SRAM inputs there.
-- `flow/check_clock.tcl` judges port registers against their own mean arrival. signoff's help describes its clocks
-  check as counting from the mean clock arrival at the registers, which the project's check does not compute yet.
+- `flow/check_clock.tcl` now judges the port registers against the mean clock arrival at all the clock's registers,
+  SRAMs left out, as signoff's help describes its clocks check; whether signoff's set of registers is the same has
+  not been compared. On the global-route database of RTL 21345dd with placement parasitics it failed: `clk` port
+  registers 38.2 ps off the mean of all 14,338 registers at the slow corner (36.9 ps off their own mean), 25.9 ps
+  at the fast corner; `ring_clk` 11.3 and 5.4 ps.
 - The logic of slices 2 and 3 is placed far from its SRAMs, and the window round the notch's inner corner is the most
   used part of the global route (87% of M2 and M3 at density 0.45).
 - CI takes about 47 minutes (2,849 s on the last landing) against an aim of 20 (placement, mutants and the early run
