@@ -99,6 +99,22 @@ proc net_distance {net x y} {
   return $distance
 }
 
+# location of a net's pin nearest a point, other than the given instance's
+proc nearest_pin {net skip x y} {
+  set best_distance 1e18
+  set best [list $x $y]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $skip} continue
+    lassign [pin_location $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $px $py]
+    }
+  }
+  return $best
+}
+
 # the tree net that best meets a target arrival at the SRAM, for a branch delay; a net costs 1 ps for
 # every 3 um between it and the SRAM's clock pin
 proc pick_tree_net {nets target delay x y} {
@@ -141,6 +157,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
       $input disconnect
       $input connect $source
     }
+    # The buffer stands at the tree net's pin nearest the SRAM, so that the net carries a short stub
+    # and the branch buffer drives the long wire; next to the SRAM, the wire's load slowed every
+    # other sink of the net (17 ps at port 0's request registers).
+    lassign [nearest_pin $source $buffer $x $y] px py
+    $buffer setLocation [expr {$px - [$::branch_buffer getWidth] / 2}] $py
   }
   detailed_placement
   estimate_parasitics -placement

@@ -208,3 +208,12 @@ area without the macros.
      - 0
      - not run
      - 43,782
+   * - :doc:`cts-sram-branch`
+     - 21345dd
+     - clock tree (4 threads), SRAM branch buffers at the tree
+     - -71.3
+     - -2,063.4
+     - +9.0
+     - not run
+     - not run
+     - 43,720
