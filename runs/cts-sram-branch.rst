@@ -67,11 +67,10 @@ threads:
 Result and what is open
 -----------------------
 
-The port registers now meet the 30 ps bar at both corners on placement parasitics. The SRAM branches
-got worse at the fast corner: the branch buffer now drives the long wire, whose delay does not shrink
-with the cells', so ten SRAMs (eight before) are clocked after their registers at FF (down to -24.9 ps) and hold
-repair put 14 buffers on SRAM inputs, where review finding R10 allows none. The branch picks its tree
-net for a 60 ps lead at the slow corner only; picking for a lead at the fast corner (about 30 ps)
-would keep hold at the SRAM inputs, and is the next run. Global route and routing have not run on
-this change; the routed database of the first full pass comes from the flow before it (commit
-2a906c8).
+The port registers now meet the 30 ps bar at both corners on placement parasitics. The SRAM branches got
+worse at the fast corner: the branch buffer now drives the long wire, whose delay does not shrink with
+the cells', so ten SRAMs (eight before) are clocked after their registers at FF (down to -24.9 ps) and
+hold repair put 14 buffers on SRAM inputs, where review finding R10 allows none. The branch picks its
+tree net for a 60 ps lead at the slow corner only; picking it for a lead at the fast corner (about 30 ps)
+is the next run; whether that keeps the SRAM inputs free of hold buffers is not known. Global route and routing have not run on this
+change; the routed database of the first full pass comes from the flow before it (commit 2a906c8).

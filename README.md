@@ -49,8 +49,8 @@ placement or global-route parasitics and the SRAM's typical-only model with a 10
 |---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | at global route after repair -79.3 ps, TNS -989.6 ps (RTL 21345dd, slice 1 into `slice_result[214]_reg`); -129.8 ps on RTL eb90df4 (input port `p3_req_valid` into port 3's request gate, -166.3 ps after the tree) | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
 | hold at SS and FF | 8 ps uncertainty | at global route after hold repair +1.8 ps (RTL 21345dd), +4.3 ps (RTL eb90df4) | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
-| registers on port paths | within 30 ps of the mean arrival | `clk` 39.8 ps (SS) and 26.3 ps (FF) off the port registers' own mean at global route (RTL 21345dd); 24.5 and 27.0 ps on RTL eb90df4 | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 2 at global route (RTL 21345dd, SRAM clock lead 26.1 to 105.0 ps); none on RTL eb90df4 | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
+| registers on port paths | within 30 ps of the mean arrival | after the clock tree of commit a13cabd (RTL 21345dd) `clk` 25.5 ps (SS) and 28.6 ps (FF) off the mean of all its registers (CLOCK PASS); 38.2 ps (CLOCK FAIL) on the flow before it, 39.8 ps off the port registers' own mean at its global route | runs/cts-sram-branch.rst, runs/port-request-gate.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 14 after the clock tree of commit a13cabd (SRAM clock lead at FF down to -24.9 ps); 2 on the flow before it at global route; none on RTL eb90df4 | runs/cts-sram-branch.rst, runs/port-request-gate.rst |
 | shift mode at 100 MHz | met | not timed; SCAN PASS through all sixteen chains on the detailed placement of commit a845887 | tb/scan, runs/cts-barred-cells.rst |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
@@ -114,13 +114,16 @@ and the plan's Size section says where the rest lies.
   `p3_rsp_ready` into merge unit 3's response registers follows at -33.3 ps (runs/port-request-gate.rst). After the
   clock tree a hold buffer behind `p2_req_valid`'s input buffer drove 23 loads (112.7 ps): hold repair still puts
   buffers on input paths.
-- The `clk` port registers spread 39.8 ps from their own mean at the slow corner at global route on RTL 21345dd
-  (24.5 ps on RTL eb90df4), over the 30 ps of the specification; two hold buffers stand on SRAM inputs there.
+- The SRAM clock branch trades port-register spread against SRAM input hold. With the branch buffer next to the
+  SRAM (flow up to commit 2a906c8) the wire loaded the tree net and port 0's request registers ended 17 ps late:
+  `clk` port registers 38.2 ps off the mean of all registers (CLOCK FAIL), 2 hold buffers on SRAM inputs. With the
+  buffer at the tree (commit a13cabd) 25.5 / 28.6 ps (CLOCK PASS) but 14 hold buffers on SRAM inputs, since ten
+  SRAMs are clocked after their registers at FF. The branch picks its tree net for the slow corner's lead only;
+  picking it for the fast corner's is the next run (runs/cts-sram-branch.rst).
 - `flow/check_clock.tcl` now judges the port registers against the mean clock arrival at all the clock's registers,
   SRAMs left out, as signoff's help describes its clocks check; whether signoff's set of registers is the same has
-  not been compared. On the global-route database of RTL 21345dd with placement parasitics it failed: `clk` port
-  registers 38.2 ps off the mean of all 14,338 registers at the slow corner (36.9 ps off their own mean), 25.9 ps
-  at the fast corner; `ring_clk` 11.3 and 5.4 ps.
+  not been compared. It failed on the global-route database of RTL 21345dd with placement parasitics (38.2 ps at
+  the slow corner, 14,338 registers) and passed on the clock tree of commit a13cabd (25.5 / 28.6 ps).
 - The logic of slices 2 and 3 is placed far from its SRAMs, and the window round the notch's inner corner is the most
   used part of the global route (87% of M2 and M3 at density 0.45).
 - CI takes about 47 minutes (2,849 s on the last landing) against an aim of 20 (placement, mutants and the early run
