@@ -217,3 +217,12 @@ area without the macros.
      - not run
      - not run
      - 43,720
+   * - :doc:`route-first-pass`, second run
+     - 21345dd
+     - route stage, first pass of detailed route (8 threads), filled
+     - not read
+     - not read
+     - not read
+     - 0
+     - 33,691 after the first pass (31,427 in the report)
+     - 43,782

@@ -1,5 +1,5 @@
-First routing pass of the full flow, lost at fill
-=================================================
+First routing pass of the full flow
+===================================
 
 The route stage, on the global-route database of :doc:`grt-scan-hold` (frozen RTL eb90df4, five gate
 families barred, flow of commit 08ec281, 8 threads), ran the detailed route's first pass alone
@@ -40,8 +40,30 @@ global-route database a test of fill alone placed 1,056,122 fillers and passed `
 The route stage also writes ``route_unfilled.odb`` right after the detailed route, so that a failure
 after it keeps the route.
 
-Next run
---------
+Second run
+----------
 
-The route stage started again on the global-route database of :doc:`port-request-gate` (RTL of
-commit 21345dd), with the fill fix, at 8 threads.
+The route stage ran again on the global-route database of :doc:`port-request-gate` (RTL of commit
+21345dd, flow of commit 2a906c8, 8 threads) and wrote ``route_unfilled.odb`` and ``route.odb``::
+
+       Completing 100% with 25285 violations.
+   [INFO DRT-0199]   Number of violations = 33691.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    507      0    439      0     43      0      7      0
+   EOL                  0   1998      0    365      0    203      0     27      0      2      0      0
+   Metal Spacing      283    826      0   2171      0    876      0    230      0     15      0      0
+   Recheck             14   4288      0   2940      0    963      0    159      0     32      0     10
+   Short                0   3197    113    762     25    587     50    217      3     65      2      8
+   eolKeepOut           0   9990      0   1274      0    873      0    115      0     12      0      0
+   [INFO DRT-0267] cpu time = 11:46:51, elapsed time = 01:34:01, memory = 35533.26 (MB), peak = 38156.51 (MB)
+   Total wire length = 1325353 um.
+   Total number of vias = 1341083.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO DPL-0001] Placed 1059352 filler instances.
+
+The stage ended without error. The router's DRC report holds 31,427 violations where its log counts
+33,691, the same kind of gap as on RTL 2ccfcf0 (33,736 against 42,308). The ECO stage, the final
+stage, the GDS and the sign-off run have not run on this database yet. Since commit a13cabd changes the
+clock-tree stage, the make targets at later commits rebuild from the clock tree; this database belongs
+to the flow of commit 2a906c8.

@@ -13,16 +13,16 @@ The placed block under its first clock tree, with cells coloured by unit (runs/c
 blue, merge units orange, slices 0 and 1 dark green, slices 2 and 3 light green, ternary table purple. The notch is at
 the north-east.
 
-**Not signed off.** The RTL and testbench are complete, the flow runs through global route with repair, and the CI
-checks pass on the placed block. Detailed routing does not converge yet: its first pass left 33,505 violations on
-the frozen RTL with five gate families barred (42,308 before), and a second pass would take about three hours
-(runs/route-density.rst). The flow therefore stops the router after its first pass for the first full pass
-(`ROUTE_END_ITER`) and leaves the ECO round out (`ECO_ROUND`). That first pass ran to its end, and the stage then
-stopped at fill (DPL-0050, fillers of one threshold-voltage group only) before it wrote its database
-(runs/route-first-pass.rst); fill is fixed. One RTL change after freeze (commit 21345dd) takes the input port off
-the port's request gate enable, the worst path after the tree (runs/port-request-gate.rst). There is no routed
-database yet, so the GDS, the whole sign-off run and the hand-off views are not done. Figures in this file come from
-the commits that the named run records give; the newest are from commits 21345dd (RTL) and 08ec281 (flow).
+**Not signed off.** The RTL and testbench are complete, the flow runs through the route stage, and the CI checks
+pass on the placed block. Detailed routing does not converge yet: a second pass would take about three hours
+(runs/route-density.rst), so for the first full pass the flow stops the router after its first pass
+(`ROUTE_END_ITER`) and leaves the ECO round out (`ECO_ROUND`). On the RTL of commit 21345dd (one change after
+freeze, runs/port-request-gate.rst) the route stage of the flow of commit 2a906c8 wrote a routed and filled database
+with 33,691 violations after that pass (runs/route-first-pass.rst; an earlier run on RTL eb90df4 was lost at fill,
+now fixed). The final stage, the GDS, the whole sign-off run and the hand-off views have not run on it. Commit
+a13cabd then changed the clock tree's SRAM branch (runs/cts-sram-branch.rst), so the make targets of later commits
+rebuild from the clock tree. Figures in this file come from the commits that the named run records give; the newest
+are from commits 2a906c8 (route) and a13cabd (clock tree).
 
 ## RTL freeze
 
@@ -55,7 +55,7 @@ placement or global-route parasitics and the SRAM's typical-only model with a 10
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
 | starting utilization | 53% of the L | 53.0% of an L of 76,995 um2 in a 369.7 by 264.1 um box | runs/placement-first.rst |
-| routability | detailed route converges | not converged: 33,505 violations after the first pass with the five gate families barred (RTL eb90df4, flow 08ec281, database lost at fill); 42,308 before on RTL 2ccfcf0 (47,568 at density 0.65; 32,894 with global-route adjustments of 0.6 on M2 and 0.45 on M3) | runs/route-first-pass.rst, runs/route-density.rst, runs/route-adjust.rst, runs/route-pin-access.rst |
+| routability | detailed route converges | not converged: 33,691 violations after the first pass (RTL 21345dd, flow 2a906c8, route stage with fill); 33,505 on RTL eb90df4 (database lost at fill); 42,308 before on RTL 2ccfcf0 (47,568 at density 0.65; 32,894 with global-route adjustments of 0.6 on M2 and 0.45 on M3) | runs/route-first-pass.rst, runs/route-density.rst, runs/route-adjust.rst, runs/route-pin-access.rst |
 | SLVT share | at most 32% of cells | 12.0% on the legalized placement of commit a845887 | floorplan check, runs/cts-barred-cells.rst |
 | signal layers | M1 to M7 | M2 to M7 at global route, zero overflow (RTL 21345dd and eb90df4) | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
 | static IR drop | at most 3% per rail | not run | |
@@ -90,8 +90,9 @@ and the plan's Size section says where the rest lies.
 - Global route with repair runs through on the platform's order (incremental routing started before the repairs):
   zero overflow, -129.8 ps and hold +4.3 ps on RTL eb90df4, -79.3 ps and hold +1.8 ps on RTL 21345dd
   (runs/grt-scan-hold.rst, runs/port-request-gate.rst).
-- The first pass of detailed routing ran to its end in the route stage (33,505 violations, 1 h 43 min at 8 threads,
-  37.9 GB at its peak); fill then stopped the stage, and is fixed (runs/route-first-pass.rst).
+- The route stage runs through: on RTL 21345dd the first pass of detailed routing (33,691 violations, 1 h 34 min at
+  8 threads, 38.2 GB at its peak), no antenna violation, 1,059,352 fillers (runs/route-first-pass.rst). A first run
+  on RTL eb90df4 stopped at fill (DPL-0050), which is fixed.
 - The flow's ECO stage (`flow/eco.tcl`, which reroutes after clearing the wires of any net whose pin the router
   cannot reach), final stage, GDS rule and the targets `make signoff` and `make final-checks` are written; none has run
   on a routed block. The ECO round is left out while `ECO_ROUND` is 0.
@@ -106,9 +107,10 @@ and the plan's Size section says where the rest lies.
   in the columns beside the SRAMs' pin edges (count on RTL 2ccfcf0). The router's DRC report held 33,736 violations
   where its log counted 42,308 on RTL 2ccfcf0; the cause is not known.
 - The first full pass stops the router after its first pass and leaves the ECO round out, so its routed block keeps
-  the first pass's violations. The route stage runs again on RTL 21345dd with the fill fix; no routed
-  database exists at this commit, so the GDS, the whole `signoff run` in both modes with its record (runs/signoff.csv),
-  the pending rows of its misses, IR drop, the correlation of RC and slack and the hand-off views are not done.
+  the first pass's violations. The routed database of the flow of commit 2a906c8 exists only in a build folder; the
+  ECO and final stages, the GDS, the whole `signoff run` in both modes with its record (runs/signoff.csv), the
+  pending rows of its misses, IR drop, the correlation of RC and slack, the routed layout picture and the hand-off
+  views are not done. The router's DRC report held 31,427 violations where its log counted 33,691.
 - Setup at global route on RTL 21345dd: -79.3 ps, TNS -989.6 ps. The worst path ends in a BUFx24 into 67.9 fF with
   534 ps of slew at `slice_result[214]_reg/D`, a wire across the block from slice 1 to the result register;
   `p3_rsp_ready` into merge unit 3's response registers follows at -33.3 ps (runs/port-request-gate.rst). After the
