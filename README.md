@@ -128,7 +128,7 @@ and the plan's Size section says where the rest lies.
   the slow corner, 14,338 registers) and passed on the clock tree of commit a13cabd (25.5 / 28.6 ps).
 - The logic of slices 2 and 3 is placed far from its SRAMs, and the window round the notch's inner corner is the most
   used part of the global route (87% of M2 and M3 at density 0.45).
-- CI takes about 47 minutes (2,849 s on the last landing) against an aim of 20 (placement, mutants and the early run
+- CI takes about 47 minutes (2,849 s on its last run) against an aim of 20 (placement, mutants and the early run
   lead). The bench runs the ring clock at 10.008 ns so that its phase against the core clock sweeps.
 
 ## Documents
