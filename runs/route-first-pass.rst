@@ -3,7 +3,7 @@ First routing pass of the full flow
 
 The route stage, on the global-route database of :doc:`grt-scan-hold` (frozen RTL eb90df4, five gate
 families barred, flow of commit 08ec281, 8 threads), ran the detailed route's first pass alone
-(``ROUTE_END_ITER`` 0: a second pass had taken about three hours on an older netlist,
+(``ROUTE_END_ITER`` 0: a second pass was on pace for about three hours on an older netlist,
 :doc:`route-density`, more than a build can spare before sign-off). The pass ended after 1 hour 43 minutes::
 
        Completing 80% with 20879 violations.
