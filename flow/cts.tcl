@@ -57,10 +57,13 @@ estimate_parasitics -placement
 
 # SRAM clock branch
 # Each SRAM gets its own clock buffer, fed from a nearby tree net whose arrival puts the SRAM clock
-# pin about 60 ps ahead of the mean arrival at the registers that drive its inputs. Their 50 ps input
-# hold then needs no delay buffers, and the read path gains the same time. The pick is made three
-# times, each with the branch delay that the last one showed.
+# pin ahead of the mean arrival at the registers that drive its inputs: about 60 ps at the slow corner,
+# and at least 30 ps at the fast one, where the 50 ps input hold is judged. The branch's wire delay does
+# not shrink with the cells' delays at the fast corner, so a pick for the slow lead alone left ten SRAMs
+# clocked after their registers there (to -24.9 ps) and 14 hold buffers on their inputs. The pick is
+# made three times, each with the branch delays that the last one showed.
 set sram_lead 60.0
+set sram_fast_lead 30.0
 set branch_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
 set units [[$block getTech] getDbUnitsPerMicron]
 
@@ -115,22 +118,30 @@ proc nearest_pin {net skip x y} {
   return $best
 }
 
-# the tree net that best meets a target arrival at the SRAM, for a branch delay; a net costs 1 ps for
+# the tree net that best gives the SRAM its leads at both corners, for the branch delays measured at
+# each; a lead short of its target costs 2 ps for each ps, one beyond it 1 ps, and a net costs 1 ps for
 # every 3 um between it and the SRAM's clock pin
-proc pick_tree_net {nets target delay x y} {
+proc pick_tree_net {nets slow_registers fast_registers slow_delay fast_delay x y} {
   set best ""
   set best_cost 1e9
   foreach net $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [string match *_clkbuf [[$driver getInst] getName]]} continue
-    set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] max]
-    set cost [expr {abs($arrival + $delay - $target) + [net_distance $net $x $y] / 3.0}]
+    set pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set slow_lead [expr {$slow_registers - [pin_arrival $pin max] - $slow_delay}]
+    set fast_lead [expr {$fast_registers - [pin_arrival $pin min] - $fast_delay}]
+    set cost [expr {[lead_cost $slow_lead $::sram_lead] + [lead_cost $fast_lead $::sram_fast_lead] \
+      + [net_distance $net $x $y] / 3.0}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
   return $best
+}
+
+proc lead_cost {lead target} {
+  return [expr {$lead < $target ? 2.0 * ($target - $lead) : $lead - $target}]
 }
 
 set sram_branches {}
@@ -144,14 +155,16 @@ dict for {name root} $sram_roots {
   lassign [pin_location [$inst findITerm clk]] x y
   $buffer setLocation [expr {$x - [$branch_buffer getWidth]}] $y
   $buffer setPlacementStatus PLACED
-  dict set sram_branches $name [list $buffer [tree_nets $root] 30.0]
+  dict set sram_branches $name [list $buffer [tree_nets $root] 30.0 20.0]
 }
 for {set pass 0} {$pass < 3} {incr pass} {
   dict for {name branch} $sram_branches {
-    lassign $branch buffer tree delay
-    set target [expr {[mean_register_arrival [sram_fanin_registers $name] max] - $sram_lead}]
+    lassign $branch buffer tree slow_delay fast_delay
+    set registers [sram_fanin_registers $name]
+    set slow_registers [mean_register_arrival $registers max]
+    set fast_registers [mean_register_arrival $registers min]
     lassign [pin_location [[$block findInst $name] findITerm clk]] x y
-    set source [pick_tree_net $tree $target $delay $x $y]
+    set source [pick_tree_net $tree $slow_registers $fast_registers $slow_delay $fast_delay $x $y]
     set input [$buffer findITerm A]
     if {[$input getNet] ne $source} {
       $input disconnect
@@ -166,10 +179,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
   dict for {name branch} $sram_branches {
-    lassign $branch buffer tree delay
+    lassign $branch buffer tree
     set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-    set delay [expr {[pin_arrival $name/clk max] - [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] max]}]
-    dict set sram_branches $name [list $buffer $tree $delay]
+    set pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set slow_delay [expr {[pin_arrival $name/clk max] - [pin_arrival $pin max]}]
+    set fast_delay [expr {[pin_arrival $name/clk min] - [pin_arrival $pin min]}]
+    dict set sram_branches $name [list $buffer $tree $slow_delay $fast_delay]
   }
 }
 report_sram_branches $build/cts_sram_branch.rpt
