@@ -60,12 +60,36 @@ if {$property eq "NULL"} {
   set start [expr {[$property getValue] / $core_l_area}]
   result start_utilization [expr {abs($start - 0.53) <= 0.005}] [format "%.1f%% of %.0f um2 of L (target 53%%)" [expr {100 * $start}] $core_l_area]
 }
+# utilization of the L now: cells and macros, fillers left out, since they only fill the rows' gaps
 set area 0.0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    incr fillers
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts [format "note utilization of the L now %.1f%%" [expr {100 * $area / $core_l_area}]]
+puts [format "note utilization of the L now %.1f%% (%.0f um2 of cells and macros, %d fillers left out)" \
+  [expr {100 * $area / $core_l_area}] $area $fillers]
+
+# whether any segment or via of a routed or globally routed wire overlaps a box
+# (dbWire's own bounding box comes back as a C++ optional, which Tcl cannot read)
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
+proc wire_overlaps {wire box} {
+  $::wire_paths begin $wire
+  while {[$::wire_paths getNextPath $::wire_path]} {
+    while {[$::wire_paths getNextShape $::wire_shape]} {
+      if {[overlaps [$::wire_shape cget -shape] {*}$box]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 
 # notch keep-out
 set notch [list $notch_x $notch_y $width $height]
@@ -100,7 +124,7 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [$wire getBBox] {*}$notch_dbu]} {
+  if {$wire ne "NULL" && [wire_overlaps $wire $notch_dbu]} {
     lappend inside "wire of [$net getName]"
   }
 }
@@ -311,12 +335,13 @@ dict for {flop seen} $scan_flops {
 }
 result scan_chains [expr {$chains == 16 && $loose == 0}] "$chains of 16 chains stitched, [dict size $scan_flops] scan flops, $loose on no chain: [lrange $problems 0 2]"
 
-# slvt share
+# slvt share, fillers left out
 set slvt 0
 set counted 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}
+      || [string match FILLER* [$master getName]]} continue
   incr counted
   if {[string match *_SL [$master getName]]} {
     incr slvt

@@ -55,6 +55,90 @@ proc serpentine {items band} {
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# clock port that reaches a clock pin through the tree's buffers, inverters and clock gates
+proc tree_clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# whether a flop is a synchronizer's first stage: its D comes, through buffers and inverters alone,
+# from an input port or from a flop clocked from the other clock port
+# The flow's repairs put buffers on such nets, so the driver next to D is often a buffer.
+proc synchronizer_first_stage {flop} {
+  set net [[$flop findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      return 0
+    }
+    return [expr {[tree_clock_port $clock] ne [tree_clock_port [$flop findITerm CLK]]}]
+  }
+  return 0
+}
+
+# a chain's last flop that is no synchronizer's first stage
+# A chain whose scan output starts at a first stage times that output into an asynchronous capture,
+# and signoff's crossings check fails it. The last flop then changes places with the flop of the
+# chain nearest to it that is no first stage.
+proc safe_chain_end {flops} {
+  set last [lindex $flops end]
+  if {![synchronizer_first_stage $last]} {
+    return $flops
+  }
+  lassign [$last getLocation] lx ly
+  set best -1
+  set best_distance 1e18
+  for {set i 1} {$i < [llength $flops] - 1} {incr i} {
+    set inst [lindex $flops $i]
+    if {[synchronizer_first_stage $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    error "chain ending at [$last getName]: every flop is a synchronizer's first stage"
+  }
+  puts "scan chain end: [$last getName] is a synchronizer's first stage; [[lindex $flops $best] getName] ends the chain"
+  set flops [lreplace $flops end end [lindex $flops $best]]
+  return [lreplace $flops $best $best $last]
+}
+
 # new order of one chain's flops, first and last kept
 # Flops on one clock leaf net follow each other, so every link but one a leaf shares the whole clock
 # path. Leaf groups go in 20 um bands from south to north, alternately west to east and back.
@@ -108,14 +192,29 @@ proc remove_unloaded_buffers {} {
   return $removed
 }
 
+# hangs a chain's scan output path, the port or its first buffer, on another flop's output
+proc move_scan_output {chain from to} {
+  set load [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  set net [$load getNet]
+  while {[set inst [[$net getFirstOutput] getInst]] ne $from} {
+    set load [$inst findITerm A]
+    set net [$load getNet]
+  }
+  $load disconnect
+  $load connect [[$to findITerm QN] getNet]
+}
+
 proc restitch_chains {chains} {
   set links 0
   set shared 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set old [trace_chain $chain]
-    set new [leaf_order $old]
+    set new [leaf_order [safe_chain_end $old]]
     if {[lsort $old] ne [lsort $new]} {
       error "chain $chain: the new order does not hold the same flops"
+    }
+    if {[lindex $new end] ne [lindex $old end]} {
+      move_scan_output $chain [lindex $old end] [lindex $new end]
     }
     for {set i 1} {$i < [llength $new]} {incr i} {
       set flop [lindex $new $i]
