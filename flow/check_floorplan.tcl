@@ -247,18 +247,35 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# each segment's layer, and each via's two layers, of every signal wire
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set token [$decoder next]] ne "END_DECODE"} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getName] ni $signal_layers} {
-      lappend wrong "net [$net getName] on [$layer getName]"
-      break
+  set off ""
+  $wire_paths begin $wire
+  while {$off eq "" && [$wire_paths getNextPath $wire_path]} {
+    while {[$wire_paths getNextShape $wire_shape]} {
+      set shape [$wire_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {$layer ni $signal_layers} {
+          set off $layer
+        }
+      }
+      if {$off ne ""} break
     }
+  }
+  if {$off ne ""} {
+    lappend wrong "net [$net getName] on $off"
   }
 }
 result routing_layers [expr {![llength $wrong]}] "signal layers [lindex $signal_layers 0] to [lindex $signal_layers end]: [lrange $wrong 0 3]"
