@@ -7,6 +7,60 @@ import numpy
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 
+VIA_NAME = re.compile(r"^(?:VIA|via)(\d)_?(\d)")
+TOKEN = re.compile(r"\([^)]*\)|\S+")
+
+
+def via_layers(name):
+    """the two metal layers of a via, from its name (VIA12, VIA23_1_3_36_36, via5_6_120_288_...)"""
+    match = VIA_NAME.match(name)
+    if not match:
+        raise ValueError(f"via name not understood: {name}")
+    return f"M{match.group(1)}", f"M{match.group(2)}"
+
+
+def route_lengths(segment, lengths):
+    """adds one ROUTED or NEW element's wire lengths to lengths by layer; returns its via count
+
+    A route goes on in the other layer of each via that it passes, so each stretch is counted on the
+    layer it lies in, not on the layer that the element names first."""
+    tokens = TOKEN.findall(segment)
+    layer = tokens[0]
+    vias = 0
+    last = None
+    skip_next = False
+    virtual = False
+    for token in tokens[1:]:
+        if skip_next:
+            skip_next = False
+            continue
+        if token.startswith("("):
+            values = token[1:-1].split()
+            if len(values) == 4:
+                continue  # the offsets of a RECT patch
+            x = last[0] if values[0] == "*" else float(values[0])
+            y = last[1] if values[1] == "*" else float(values[1])
+            if last is not None and not virtual and layer in lengths:
+                lengths[layer] += abs(x - last[0]) + abs(y - last[1])
+            virtual = False
+            last = (x, y)
+        elif token in ("RECT", "+", "TAPER"):
+            continue
+        elif token in ("MASK", "SHAPE", "STYLE", "TAPERRULE"):
+            skip_next = True
+        elif token == "VIRTUAL":
+            virtual = True
+        elif token.isdigit():
+            continue  # a width
+        else:
+            bottom, top = via_layers(token)
+            if layer not in (bottom, top):
+                raise ValueError(f"via {token} does not touch {layer}")
+            layer = top if layer == bottom else bottom
+            vias += 1
+    return vias
+
+
 def def_lengths(path):
     """net -> (length in um by layer, via count), from the NETS section of a DEF"""
     text = open(path).read()
@@ -20,22 +74,11 @@ def def_lengths(path):
         lengths = dict.fromkeys(LAYERS, 0.0)
         vias = 0
         for segment in re.split(r"\+ ROUTED|\bNEW\b", block)[1:]:
-            tokens = segment.split()
-            if not tokens or tokens[0] not in LAYERS + ["M8", "M9"]:
+            segment = segment.split("+ USE")[0]
+            if not segment.split() or segment.split()[0] not in LAYERS + ["M8", "M9"]:
                 continue
-            layer = tokens[0]
-            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment)
-            last = None
-            for x, y in points:
-                x = last[0] if x == "*" else float(x)
-                y = last[1] if y == "*" else float(y)
-                if last is not None and layer in lengths:
-                    lengths[layer] += (abs(x - last[0]) + abs(y - last[1])) / units
-                last = (x, y)
-            after = re.sub(r"\([^)]*\)", " ", segment).split()[1:]
-            vias += sum(1 for token in after if not token.startswith("RECT") and token not in ("MASK",)
-                        and not token.isdigit() and token not in ("+", "SHAPE", "STRIPE"))
-        result[head.group(1)] = (lengths, vias)
+            vias += route_lengths(segment, lengths)
+        result[head.group(1)] = ({layer: value / units for layer, value in lengths.items()}, vias)
     return result
 
 
