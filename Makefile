@@ -123,21 +123,26 @@ check: $(BUILD)/detail.odb
 	ODB=$(BUILD)/detail.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
 # sign-off of the final layout by the signoff command; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# Its DRC runs in about 200 windows, so it takes 8 jobs (about 1.5 hours on the first routed block).
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS := 8
 signoff: $(BUILD)/final.gds
-	$(SIGNOFF) run signoff/lpm.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
+	$(SIGNOFF) run signoff/lpm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # the project's own checks of the final database, which the signoff command does not make: floorplan,
 # utilization of the L, SLVT share and scan chains; insertion delay and skew at the port registers; the
 # first RC and slack correlation; the scan shift simulation through every chain; and the four-state
-# simulation of the RTL
+# simulation of the RTL. Every check runs, and the target fails if any of them failed.
 final-checks: $(BUILD)/final.odb
-	ODB=$(BUILD)/final.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_final.log
+	status=0; \
+	ODB=$(BUILD)/final.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_final.log || status=1; \
 	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -no_init -exit flow/check_clock.tcl 2>&1 \
-	  | tee $(BUILD)/check_clock.log
-	$(PYTHON) flow/correlate.py $(BUILD) $(FLOW_HOME)/platforms/asap7/setRC.tcl $(BUILD)/correlation.txt
-	$(MAKE) -f tb/scan/scan.mk scan-sim ODB=$(BUILD)/final.odb
-	$(MAKE) -f tb/bench.mk xcheck
+	  | tee $(BUILD)/check_clock.log || status=1; \
+	$(PYTHON) flow/correlate.py $(BUILD) $(FLOW_HOME)/platforms/asap7/setRC.tcl $(BUILD)/correlation.txt || status=1; \
+	$(MAKE) -f tb/scan/scan.mk scan-sim ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) -f tb/bench.mk xcheck || status=1; \
+	if [ $$status != 0 ]; then echo "final-checks: at least one check failed (see above)"; fi; \
+	exit $$status
 
 # continuous integration: the function checks, then the flow through global placement, its checks and
 # the early sign-off of the placed database
