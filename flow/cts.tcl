@@ -53,6 +53,7 @@ report_port_registers $build/cts_trim_clock.rpt
 
 # scan chains in clock leaf order
 restitch_chains 16
+buffer_scan_outputs 16 BUFx4_ASAP7_75t_[first_vt_tag]
 estimate_parasitics -placement
 
 # SRAM clock branch
@@ -190,7 +191,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 report_sram_branches $build/cts_sram_branch.rpt
 
 # timing repair after the tree, setup at the slow corner and hold at both, with the stage's margins
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50
 repair_hold $::env(CTS_HOLD_MARGIN_PS) -placement
 
@@ -209,6 +210,7 @@ report_design_area
 report_port_registers $build/cts_clock.rpt
 report_sram_branches $build/cts_sram_branch.rpt
 report_sram_hold_buffers $build/cts_sram_branch.rpt
+report_electrical $build/cts_electrical.rpt
 
 # supply pins of the cells added by the tree and repair
 global_connect

@@ -35,7 +35,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 # after the repairs, incremental routing once stopped in detailed placement with signal 11 in
 # GlobalRouter::addDirtyNet, after hold repair had added nets that the router did not know.
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50
 repair_hold $::env(GRT_HOLD_MARGIN_PS)
 
@@ -57,6 +57,7 @@ report_design_area
 report_port_registers $build/grt_clock.rpt
 report_sram_branches $build/grt_sram_branch.rpt
 report_sram_hold_buffers $build/grt_sram_branch.rpt
+report_electrical $build/grt_electrical.rpt
 report_endpoint_slacks $build/grt_endpoints.txt 200
 
 # supply pins of the cells added by repair

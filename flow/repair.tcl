@@ -112,3 +112,22 @@ proc repair_hold {margin {estimate ""}} {
   unset_dont_touch $port_nets
   unset_dont_use $barred
 }
+
+# electrical repair that reaches the scan enable's nets too
+# Both SDCs hold scan_en by case analysis, and the nets of its buffer tree were left with up to 1.3 ns
+# of slew after routing (signoff's electrical check on the first full pass, limit 0.32 ns). Repair
+# runs with scan_en free, and the functional SDC's case analysis is put back after it.
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# slew and capacitance misses, the scan enable's nets among them
+proc report_electrical {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set out [open $file r]
+  set misses [regexp -all -line {VIOLATED} [read $out]]
+  close $out
+  puts "electrical: $misses slew or capacitance misses (report in [file tail $file])"
+}

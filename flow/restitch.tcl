@@ -204,6 +204,38 @@ proc move_scan_output {chain from to} {
   $load connect [[$to findITerm QN] getNet]
 }
 
+# an output buffer at each scan output port whose net also feeds logic
+# The last flop's QN drives its functional loads and the port on one net, and signoff's electrical
+# check wants a buffer or pad between every port and the logic (first full pass: all sixteen scan
+# outputs). The buffer stands at the port; the detailed placement that follows legalizes it.
+proc buffer_scan_outputs {chains cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set core [$block getCoreArea]
+  set added 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    set driver [$net getFirstOutput]
+    if {[llength [$net getITerms]] == 1 && $driver ne "NULL"
+        && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set name scan_out_buffer_$chain
+    set buffer [odb::dbInst_create $block $master $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$port getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "scan outputs: $added port buffers added"
+}
+
 proc restitch_chains {chains} {
   set links 0
   set shared 0
