@@ -23,10 +23,12 @@ report_endpoint_slacks $build/route_endpoints.txt 200
 report_port_registers $build/route_clock.rpt
 report_sram_branches $build/route_sram_branch.rpt
 
-# With ECO_ROUND at 0 the routed database passes on unchanged, after the reports above.
+# With ECO_ROUND at 0 the routed database passes on unchanged, after the reports above. It is copied,
+# not written from this session: extract_parasitics drops the router's patches from the wires (signoff
+# found no patch on the first full pass, and 36,692 M2 minimum-area misses).
 if {!$::env(ECO_ROUND)} {
   puts "ECO round left out (ECO_ROUND is 0)"
-  write_db $build/eco.odb
+  file copy -force $build/route.odb $build/eco.odb
   exit
 }
 

@@ -21,6 +21,21 @@ if {[llength $open]} {
   error "[llength $open] supply pins unconnected: [lrange $open 0 4]"
 }
 
+# database, DEF for the GDS, and the final netlist without physical-only cells
+# They are written before extraction, because extract_parasitics drops the router's patches from the
+# wires (signoff found no patch on the first full pass, and 36,692 M2 minimum-area misses).
+write_db $build/final.odb
+write_def $build/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
+
 # timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -40,15 +55,3 @@ report_port_registers $build/final_clock.rpt
 report_sram_branches $build/final_sram_branch.rpt
 report_sram_hold_buffers $build/final_sram_branch.rpt
 
-# database, DEF for the GDS, and the final netlist without physical-only cells
-write_db $build/final.odb
-write_def $build/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/final.v
