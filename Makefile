@@ -123,7 +123,7 @@ check: $(BUILD)/detail.odb
 	ODB=$(BUILD)/detail.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
 # sign-off of the final layout by the signoff command; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# Its DRC runs in about 200 windows, so it takes 8 jobs (about 1.5 hours on the first routed block).
+# Its DRC runs in about 200 windows, so it takes 8 jobs (about 3.5 hours on the first routed block).
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS := 8
 signoff: $(BUILD)/final.gds

@@ -4,8 +4,9 @@ Runs
 Every run of the physical flow that decided something has a record here. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the functional mode with 30 ps of setup uncertainty, and hold is the worst of
 both corners with 8 ps. Figures before routing use placement or global-route parasitics, and rest on
-the SRAM's typical-only model with a 10% derate, so they are estimates. Area is the standard cell
-area without the macros.
+the SRAM's typical-only model with a 10% derate, so they are estimates. Area is OpenROAD's design
+area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows up to
+:doc:`route-first-pass` called it the standard cell area without the macros, which was wrong.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +227,30 @@ area without the macros.
      - 0
      - 33,691 after the first pass (31,427 in the report)
      - 43,782
+   * - :doc:`first-full-pass`
+     - 21345dd
+     - final stage and GDS on the route of :doc:`route-first-pass` (flow 2a906c8), extracted
+     - -59.3
+     - -2,873.4
+     - -8.6
+     - 0
+     - 33,691 after the first pass; signoff: 80,365 LEF rule violations in the wires, 46,533 DRC markers in 206 of 1,026 windows
+     - 43,782
+   * - :doc:`second-full-pass`
+     - 21345dd
+     - global route (flow 8dfde50, 4 threads); detailed route stopped at 50% for memory
+     - -136.7
+     - -229.1
+     - +3.5
+     - 0
+     - not run
+     - 43,773
+   * - :doc:`second-full-pass`, third run
+     - 21345dd
+     - global route (flow 6b3dedd, 4 threads)
+     - -126.7
+     - -19,616.3
+     - -50.7
+     - 0
+     - not run
+     - 43,791

@@ -64,6 +64,6 @@ The route stage ran again on the global-route database of :doc:`port-request-gat
 
 The stage ended without error. The router's DRC report holds 31,427 violations where its log counts
 33,691, the same kind of gap as on RTL 2ccfcf0 (33,736 against 42,308). The ECO stage, the final
-stage, the GDS and the sign-off run have not run on this database yet. Since commit a13cabd changes the
-clock-tree stage, the make targets at later commits rebuild from the clock tree; this database belongs
-to the flow of commit 2a906c8.
+stage, the GDS and the sign-off run followed on this database in :doc:`first-full-pass`. Since commit
+a13cabd changes the clock-tree stage, the make targets at later commits rebuild from the clock tree;
+this database belongs to the flow of commit 2a906c8.

@@ -13,16 +13,26 @@ The placed block under its first clock tree, with cells coloured by unit (runs/c
 blue, merge units orange, slices 0 and 1 dark green, slices 2 and 3 light green, ternary table purple. The notch is at
 the north-east.
 
-**Not signed off.** The RTL and testbench are complete, the flow runs through the route stage, and the CI checks
-pass on the placed block. Detailed routing does not converge yet: a second pass would take about three hours
-(runs/route-density.rst), so for the first full pass the flow stops the router after its first pass
-(`ROUTE_END_ITER`) and leaves the ECO round out (`ECO_ROUND`). On the RTL of commit 21345dd (one change after
-freeze, runs/port-request-gate.rst) the route stage of the flow of commit 2a906c8 wrote a routed and filled database
-with 33,691 violations after that pass (runs/route-first-pass.rst; an earlier run on RTL eb90df4 was lost at fill,
-now fixed). The final stage, the GDS, the whole sign-off run and the hand-off views have not run on it. Commit
-a13cabd then changed the clock tree's SRAM branch (runs/cts-sram-branch.rst), so the make targets of later commits
-rebuild from the clock tree. Figures in this file come from the commits that the named run records give; the newest
-are from commits 2a906c8 (route) and a13cabd (clock tree).
+**Not signed off.** The first full pass has run: the flow of commit 2a906c8 on the RTL of commit 21345dd went from
+synthesis through a routed, filled database and its GDS (`make flow`), and `signoff run signoff/lpm.toml` ran whole
+on it in both modes at every corner (runs/first-full-pass.rst; runs/signoff.csv holds the figures that
+`signoff run --record` wrote). The run ended SIGNOFF FAIL (20 checks passed; crossings, routing, ir, drc, lvs, slack,
+clocks and electrical failed), and every miss now stands in signoff/pending with its figure and cause. The detailed
+route still stops after its first pass (`ROUTE_END_ITER` 0, 33,691 violations) and the ECO round is left out
+(`ECO_ROUND` 0), because a second pass takes about three hours on this block.
+
+![routed block, signal wires on M2 to M7](runs/first-full-pass-routed.png)
+
+The routed block of the first full pass, signal wires on M2 to M7 over the SRAM outlines (runs/first-full-pass.rst).
+
+Later commits changed the flow from the clock tree on, each for a miss of that run: the SRAM branch picked for both
+corners (488d370), no chain end on a synchronizer (281aa67), scan-output buffers and scan-enable repair (6b3dedd), and
+the router's patches kept through extraction (b02dd29). A build at the current commit therefore does not give the
+first pass's database again. The second full pass on these changes reached global route twice
+(runs/second-full-pass.rst), where the SRAM clock branch proved unstable (setup -126.7 ps, hold -50.7 ps at global
+route on flow 6b3dedd); no route has run on it to its end. Figures in this file come from the commits that the named
+run records give; the newest are from commits 2a906c8 (first full pass), 8dfde50 and 6b3dedd (second full pass,
+through global route) and b02dd29 (patches).
 
 ## RTL freeze
 
@@ -41,28 +51,32 @@ Changes after freeze:
 
 ## Targets and results
 
-Figures come from the runs named. Runs up to runs/route-density.rst used the RTL of commit 2ccfcf0; runs/cts-enables.rst
-used the RTL of commits ac712f5 and eb90df4, and runs/port-request-gate.rst that of commit 21345dd. No figure below comes from a routed block: before routing they rest on
-placement or global-route parasitics and the SRAM's typical-only model with a 10% derate.
+Figures come from the runs named. The first full pass (runs/first-full-pass.rst) is the RTL of commit 21345dd on the
+flow of commit 2a906c8, routed, extracted and judged by `signoff run` (build folder of that commit); its timing and
+power rest on the SRAM's typical-only model with a 10% derate, so they are estimates where a path touches an SRAM.
+Figures before routing rest on placement or global-route parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | at global route after repair -79.3 ps, TNS -989.6 ps (RTL 21345dd, slice 1 into `slice_result[214]_reg`); -129.8 ps on RTL eb90df4 (input port `p3_req_valid` into port 3's request gate, -166.3 ps after the tree) | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
-| hold at SS and FF | 8 ps uncertainty | at global route after hold repair +1.8 ps (RTL 21345dd), +4.3 ps (RTL eb90df4) | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
-| registers on port paths | within 30 ps of the mean arrival | after the clock tree of commit a13cabd (RTL 21345dd) `clk` 25.5 ps (SS) and 28.6 ps (FF) off the mean of all its registers (CLOCK PASS); 38.2 ps (CLOCK FAIL) on the flow before it, 39.8 ps off the port registers' own mean at its global route | runs/cts-sram-branch.rst, runs/port-request-gate.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 14 after the clock tree of commit a13cabd (SRAM clock lead at FF down to -24.9 ps); 2 on the flow before it at global route; none on RTL eb90df4 | runs/cts-sram-branch.rst, runs/port-request-gate.rst |
-| shift mode at 100 MHz | met | not timed; SCAN PASS through all sixteen chains on the detailed placement of commit a845887 | tb/scan, runs/cts-barred-cells.rst |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | routed, signoff: -59.3 ps, 217 of 32,041 endpoints, 3.084 ns in all (`table_request[139]_reg` through a fanout of 121 into `table_request[24]_reg`); second full pass at global route -136.7 ps, TNS -229.1 ps (the wire from slice 1 into `slice_result[220]_reg`) | runs/first-full-pass.rst, runs/second-full-pass.rst |
+| hold at SS and FF | 8 ps uncertainty | routed, signoff: -8.6 ps at FF (6 endpoints, all on scan inputs), -2.9 ps at SS and -4.6 ps at TT (1 endpoint), in both modes | runs/first-full-pass.rst |
+| registers on port paths | within 30 ps of the mean arrival | routed, signoff: `clk` 34.7 ps at SS, 33.3 at TT, 31.8 at FF (bar 50 ps, 5% of the period), `ring_clk` 8.6 ps; own clock check with its tighter bar of 30 ps: 30.5 ps at SS (CLOCK FAIL), 25.4 ps at FF | runs/first-full-pass.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 2 on the routed first pass; second full pass 1 after the tree and 6 at global route (14 on the tree of commit a13cabd) | runs/first-full-pass.rst, runs/second-full-pass.rst |
+| shift mode at 100 MHz | met | routed, signoff: setup met at SS, TT and FF; hold as in functional mode; SCAN PASS through all sixteen chains of the final netlist | runs/first-full-pass.rst |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
-| starting utilization | 53% of the L | 53.0% of an L of 76,995 um2 in a 369.7 by 264.1 um box | runs/placement-first.rst |
-| routability | detailed route converges | not converged: 33,691 violations after the first pass (RTL 21345dd, flow 2a906c8, route stage with fill); 33,505 on RTL eb90df4 (database lost at fill); 42,308 before on RTL 2ccfcf0 (47,568 at density 0.65; 32,894 with global-route adjustments of 0.6 on M2 and 0.45 on M3) | runs/route-first-pass.rst, runs/route-density.rst, runs/route-adjust.rst, runs/route-pin-access.rst |
-| SLVT share | at most 32% of cells | 12.0% on the legalized placement of commit a845887 | floorplan check, runs/cts-barred-cells.rst |
-| signal layers | M1 to M7 | M2 to M7 at global route, zero overflow (RTL 21345dd and eb90df4) | runs/port-request-gate.rst, runs/grt-scan-hold.rst |
-| static IR drop | at most 3% per rail | not run | |
-| instances | about 50,000 (estimate) | 92,034 cells after synthesis (RTL 21345dd; 89,796 on RTL eb90df4), five gate families barred | runs/port-request-gate.rst, runs/cts-barred-cells.rst |
-| bench coverage | 90% of lines and branches | passed on RTL 21345dd (`make ci-function`) | runs/port-request-gate.rst |
-| mutants | 26 of 30, 14 of 20 in control logic | passed on RTL 21345dd (`make ci-function`); the four unreachable survivors in `lpm_merge` of runs/mutants-first.rst are from RTL eb90df4 | runs/port-request-gate.rst |
-| RC correlation, slack correlation, stage margins | 5%, 25 ps | not run, no routed block | |
+| starting utilization | 53% of the L | 53.0% of an L of 78,907 um2 (core) in a 374.2 by 267.3 um die; 55.5% routed (cells and SRAMs, fillers left out) | runs/first-full-pass.rst |
+| routability | detailed route converges | not converged: 33,691 violations after the first pass; signoff: 2,433 shorts in the GDS, 18 DRC rules broken in 206 of 1,026 windows (4,285 M3 corner-to-corner spacings in the first) | runs/first-full-pass.rst, runs/route-first-pass.rst |
+| DRC and LVS | no class of error beyond a stock block's | fail: the rules above, and 52 M2 shapes of the database missing from the GDS (cause not found) | runs/first-full-pass.rst |
+| SLVT share | at most 32% of cells | 11.1% (11,713 of 105,230 cells) routed | runs/first-full-pass.rst |
+| signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check) | runs/first-full-pass.rst |
+| static IR drop | at most 3% per rail | fail: VDD 4.82%, VSS 5.55%, both at slice 3's SRAM clock branch buffer under the notch (308.1, 133.1 um), feed points at the 50 um bump pitch | runs/first-full-pass.rst |
+| slew | 0.32 ns | fail: the scan enable's tree up to 1.302 ns at SS, 135 pins over at SS; scan outputs without port buffers | runs/first-full-pass.rst |
+| instances | about 50,000 (estimate) | 92,034 cells after synthesis, 105,230 routed (fillers and taps left out) | runs/port-request-gate.rst, runs/first-full-pass.rst |
+| bench coverage | 90% of lines and branches | passed in the first full pass's signoff run | runs/first-full-pass.rst |
+| mutants | 26 of 30, 14 of 20 in control logic | passed in the first full pass's signoff run; four survivors in `lpm_merge` (runs/mutants-first.rst) | runs/first-full-pass.rst |
+| RC correlation | 5% | C before routing within 4% of the fit on M2 to M5, the fit 9% higher on M6 and 26% on M7; R before routing 4 to 54% above the fit (M2) | runs/first-full-pass.rst |
+| slack correlation, stage margins | 25 ps | global route to extracted on the 200 worst endpoints: mean +2.0 ps, spread 22.1 ps, no correlation (0.035); margins not yet set from it | runs/first-full-pass.rst |
 
 The instance count stays above the requirement's estimate. `LOOKUPS_IN_FLIGHT` is at the bottom of its range (12),
 and the plan's Size section says where the rest lies.
@@ -74,62 +88,74 @@ and the plan's Size section says where the rest lies.
 - Full-size RTL of every unit, the reference model and the twelve-run self-checking bench, which passes with the
   workload at 500 lookups per 1,000 cycles and the worst lookup alone at 15 cycles. RTL freeze.
 - Coverage and mutant checks in CI.
+- The first full pass (runs/first-full-pass.rst): `make flow` at commit 2a906c8 from synthesis to a routed, filled
+  database and `final.gds`, and `signoff run signoff/lpm.toml` whole on it, both modes, every corner, recorded in
+  runs/signoff.csv. Passed there: lock, size, design, structure, bench, coverage, equiv, rtl, gatesim, mutants,
+  placement, grid, macros, parasitics, corners, power (109.6 mW at TT on the workload), constrained, exceptions, sdc
+  and goals. Failed, each in signoff/pending: crossings, routing, ir, drc, lvs, slack, clocks (clock slew at TT) and
+  electrical.
+- The project's own checks on the routed block (`make final-checks`): floorplan and scan targets (CHECK PASS:
+  utilization of the L 55.5%, SLVT 11.1%, sixteen chains, signal wires on M2 to M7, nothing in the notch), the scan
+  shift simulation of the final netlist (SCAN PASS), the four-state simulation (XCHECK PASS), the clock check at the
+  port registers (CLOCK FAIL, 30.5 ps at SS), and the first RC and slack correlation. Each check was seen to fail on
+  a bad input (the floorplan check's wire items on `flow/wire_fault.tcl`'s copy in runs/first-full-pass.rst; the
+  others in earlier records).
+- The routed layout picture (runs/first-full-pass-routed.png).
 - Flow through global route: the clock tree with its trim of gated branches and early registers, scan chains in clock
   leaf order, a buffer tree for `scan_en`, hold repair that keeps off the input ports' nets and puts scan-input buffers
-  at the SI pins, global route without overflow. The floorplan check, `signoff run --early` on the placed database, the
-  scan shift simulation (tb/scan, SCAN PASS on all sixteen chains of the first clock tree's database), the four-state
-  check (tb/xcheck) and the clock check (`flow/check_clock.tcl`, which fails on the first tree).
-- signoff's structure, equivalence, RTL, gate-simulation and crossing checks passed on the netlist of the first clock
-  tree's database (RTL 2ccfcf0), with the crossing entries that name the synchronized registers.
-- Routing violations counted by cell (`make route-first-pass`, `make drc-cells`, runs/route-pin-access.rst): AO221,
-  AO222, AO32, OA222 and OA33 left 0.96 to 1.95 first-pass violations an instance against 0.51 or fewer for any other
-  cell, and the technology set-up bars them. The suspicion that the scan flip-flop SDFHx1 led was refuted (0.51 an
-  instance, 22% of the violations on 36% of the cell area).
-- Scan chains begin and end on the flip-flops nearest their own ports: 68 to 72 um from port to flip-flop, where the
-  band stitch had left up to 559 um and a scan output at -210.5 ps (runs/scan-ends.rst).
-- Global route with repair runs through on the platform's order (incremental routing started before the repairs):
-  zero overflow, -129.8 ps and hold +4.3 ps on RTL eb90df4, -79.3 ps and hold +1.8 ps on RTL 21345dd
-  (runs/grt-scan-hold.rst, runs/port-request-gate.rst).
-- The route stage runs through: on RTL 21345dd the first pass of detailed routing (33,691 violations, 1 h 34 min at
-  8 threads, 38.2 GB at its peak), no antenna violation, 1,059,352 fillers (runs/route-first-pass.rst). A first run
-  on RTL eb90df4 stopped at fill (DPL-0050), which is fixed.
-- The flow's ECO stage (`flow/eco.tcl`, which reroutes after clearing the wires of any net whose pin the router
-  cannot reach), final stage, GDS rule and the targets `make signoff` and `make final-checks` are written; none has run
-  on a routed block. The ECO round is left out while `ECO_ROUND` is 0.
+  at the SI pins, global route without overflow, the route stage with fill, and the ECO and final stages.
+- Fixes from the first full pass's sign-off, run through the clock tree but not yet through routing: no scan chain
+  ends on a synchronizer's first stage (commit 281aa67, the crossings miss), every scan output has a port buffer and
+  electrical repair reaches the scan enable's tree (commit 6b3dedd, the port-buffer and slew misses). The SRAM clock
+  branch picks its tree net for both corners (commit 488d370): 1 hold buffer on SRAM inputs after the tree, against
+  14 (runs/second-full-pass.rst).
 
 ## Open items
 
-- Detailed routing does not converge. Three attempts on the RTL of commit 2ccfcf0: density 0.65 (47,568 violations
-  after the first pass), density 0.45 (42,308, and about three hours a pass after that), and global-route adjustments
-  of 0.6 on M2 and 0.45 on M3 (32,894, 22% fewer, at 106 ps more setup before repair). Two thirds of the violations
-  are on M2, led by its end-of-line keep-out at the cells' pins. The fourth attempt, with the five worst gate families
-  barred, ended its first pass with 33,505 (runs/route-first-pass.rst). About 4,700 violations lie on no cell, many
-  in the columns beside the SRAMs' pin edges (count on RTL 2ccfcf0). The router's DRC report held 33,736 violations
-  where its log counted 42,308 on RTL 2ccfcf0; the cause is not known.
-- The first full pass stops the router after its first pass and leaves the ECO round out, so its routed block keeps
-  the first pass's violations. The routed database of the flow of commit 2a906c8 exists only in a build folder; the
-  ECO and final stages, the GDS, the whole `signoff run` in both modes with its record (runs/signoff.csv), the
-  pending rows of its misses, IR drop, the correlation of RC and slack, the routed layout picture and the hand-off
-  views are not done. The router's DRC report held 31,427 violations where its log counted 33,691.
-- Setup at global route on RTL 21345dd: -79.3 ps, TNS -989.6 ps. The worst path ends in a BUFx24 into 67.9 fF with
-  534 ps of slew at `slice_result[214]_reg/D`, a wire across the block from slice 1 to the result register;
-  `p3_rsp_ready` into merge unit 3's response registers follows at -33.3 ps (runs/port-request-gate.rst). After the
-  clock tree a hold buffer behind `p2_req_valid`'s input buffer drove 23 loads (112.7 ps): hold repair still puts
-  buffers on input paths.
-- The SRAM clock branch trades port-register spread against SRAM input hold. With the branch buffer next to the
-  SRAM (flow up to commit 2a906c8) the wire loaded the tree net and port 0's request registers ended 17 ps late:
-  `clk` port registers 38.2 ps off the mean of all registers (CLOCK FAIL), 2 hold buffers on SRAM inputs. With the
-  buffer at the tree (commit a13cabd) 25.5 / 28.6 ps (CLOCK PASS) but 14 hold buffers on SRAM inputs, since ten
-  SRAMs are clocked after their registers at FF. The branch picks its tree net for the slow corner's lead only;
-  picking it for the fast corner's is the next run (runs/cts-sram-branch.rst).
-- `flow/check_clock.tcl` now judges the port registers against the mean clock arrival at all the clock's registers,
-  SRAMs left out, as signoff's help describes its clocks check; whether signoff's set of registers is the same has
-  not been compared. It failed on the global-route database of RTL 21345dd with placement parasitics (38.2 ps at
-  the slow corner, 14,338 registers) and passed on the clock tree of commit a13cabd (25.5 / 28.6 ps).
+- Sign-off: every miss of the first full pass is listed in signoff/pending. The fixes above for crossings, port
+  buffers and the scan enable's slew have not been routed and signed off yet.
+- Detailed routing does not converge. The route stage stops after the router's first pass (33,691 violations, about
+  1.5 hours at 8 threads, 38 GB), and a second pass was on pace for about three hours. Two thirds of the violations
+  are on M2, led by its end-of-line keep-out at the cells' pins; the channels between the SRAM pairs and the strips
+  along the SRAM rows carry the densest wiring (runs/first-full-pass-routed.png). Four attempts are recorded
+  (runs/route-density.rst, runs/route-adjust.rst, runs/route-pin-access.rst, runs/route-first-pass.rst). The
+  router's DRC report holds fewer violations than its log counts (31,427 against 33,691); the cause is not known.
+- The route stage needs 38 GB and the sign-off run 13 GB at once for about an hour, so they cannot run side by side
+  on this machine: the second full pass's route was stopped at 50% for that (runs/second-full-pass.rst).
+- Setup: -59.3 ps routed (the `table_request` registers' fanout of 121 and an OR chain with 185 ps stages); at
+  global route the wire from slice 1 to `slice_result` (BUFx24 into 75 fF, 647 ps of slew) reaches -136.7 ps on the
+  second pass. Hold: -8.6 ps on scan inputs after routing; the ECO round that would repair both is left out
+  (`ECO_ROUND` 0).
+- Static IR drop: VDD 4.82% and VSS 5.55% against 3%, at slice 3's SRAM clock branch buffer under the notch, where
+  the notch leaves no VSS feed point above the row at 100 um.
+- DRC and LVS: signoff reads 80,365 violations of the LEF's rules and 3,672 shorts in the routed wires, 2,433 shorts
+  in the GDS and 18 DRC rules broken (46,533 markers in 206 of 1,026 windows), from the unconverged route and the
+  lost patches (below); 52 M2 shapes of the database are missing from the GDS, cause not found.
+- `clk` port registers: 30.5 ps off the mean at SS on the routed first pass by the own check's bar of 30 ps, while
+  signoff's clocks check passes them at 34.7 ps against its 50 ps; the own check counts 1,280 port registers where
+  signoff counts 1,310, and its mean arrival is 42 ps later than signoff's (684.5 against 642.4 ps), for a reason
+  not yet traced. Clock slew at TT: 175 ps at
+  `u_ternary.g_port[3].input_key[3]_reg/CLK` (limit 60), 32 clock pins over, not analysed yet.
+- The router's patches are lost: the ECO and final stages wrote their databases after `extract_parasitics`, which
+  drops them, and signoff found no patch on the first full pass, 36,692 M2 minimum-area misses and 40,833 V1
+  enclosures by M2. Since commit b02dd29 the final stage writes its database, DEF and netlist before extraction
+  and the ECO stage without its round copies the routed database; on the first pass's routed database its `final.def` holds 218,160 patch rectangles where
+  the first pass's held none (not yet streamed and signed off). The ECO round itself (`ECO_ROUND` 1)
+  still extracts before it edits, so its database would lose the patches of the nets it leaves alone.
+- The SRAM clock branch is not stable through global route: the leads swing by up to 99 ps from the tree's estimate,
+  and the third run at global route had one SRAM clocked 31.6 ps after its registers (hold -50.7 ps) and slice 3's
+  SRAMs 205.7 ps early (setup -126.7 ps, TNS -19,616 ps) (runs/second-full-pass.rst). The branch has to be picked
+  again on global-route parasitics and its wires held to the estimated layers before the next route.
+- The stitch at placement still judges a synchronizer's first stage by the cell next to D (`flow/stitch.tcl`); the
+  restitch after the tree uses the test that traces through buffers, and the two tests should be one.
+- Correlation: resistance before routing is 4 to 54% above the fit (M2 most); the slack at global route does not predict the
+  routed slack of the same endpoints (correlation 0.035). The stage margins have not been set from these figures.
 - The logic of slices 2 and 3 is placed far from its SRAMs, and the window round the notch's inner corner is the most
-  used part of the global route (87% of M2 and M3 at density 0.45).
-- CI takes about 47 minutes (2,849 s on its last run) against an aim of 20 (placement, mutants and the early run
-  lead). The bench runs the ring clock at 10.008 ns so that its phase against the core clock sweeps.
+  used part of the global route (87% of M2 and M3).
+- CI takes about 47 minutes (2,849 s on its last recorded run) against an aim of 20 (placement, mutants and the early
+  run lead). The bench runs the ring clock at 10.008 ns so that its phase against the core clock sweeps.
+- A whole sign-off run takes about 3.5 hours at 8 jobs on this block: static IR drop alone 2 h 14 min, each mode's
+  timing audit at SS over 30 minutes on one thread, and the routing check ended last, at 11,700 s.
 
 ## Documents
 
@@ -154,7 +180,7 @@ and the plan's Size section says where the rest lies.
 ## Building
 
     make flow            # synthesis to the routed and filled GDS, build/flow/final.gds
-    make signoff         # the whole signoff run on it, in build/signoff/full
+    make signoff         # the whole signoff run on it, in build/signoff/full (8 jobs, about 3.5 hours)
     make final-checks    # the project's own checks of the final database
     make check           # floorplan and scan targets on the placed database
     make -f tb/bench.mk bench    # the twelve bench runs on Verilator
