@@ -27,8 +27,8 @@ Clock tree (4 threads)
    Design area 43742 um^2 44% utilization.
 
 The hold buffers on SRAM inputs fell from 14 to 1, though four SRAMs are still clocked after their
-registers at the fast corner (to -12.6 ps): the branch buffer stands at the tree net's pin nearest the
-SRAM, and the nets near an SRAM with an earlier arrival lie farther off, so the pick pays in distance.
+registers at the fast corner (to -12.6 ps). Why the pick left them short of 30 ps was not traced; its
+cost also charges 1 ps for every 3 um between the tree net and the SRAM.
 The `clk` port registers are 27.0 ps (slow) and 28.3 ps (fast) off their own mean. Setup after the tree
 is 13.9 ps worse than at commit a13cabd (-71.3 ps), now on ``p2_req_valid`` into merge unit 2's
 ``entry_from_bin`` registers.
@@ -53,8 +53,9 @@ Zero overflow, 1,537,034 um of global wire. TNS after repair fell to a quarter o
 ``u_slice_1.g_queue[3].u_queue.read_pointer[2]_reg`` the last stage is a BUFx24 into 75.0 fF, with
 215.1 ps of wire and 647.2 ps of slew at ``slice_result[220]_reg/D`` (-136.7 ps), the same wire across
 the block as in :doc:`port-request-gate` (-79.3 ps there). The SRAM clock leads moved from 31.5 to
-140.1 ps after the tree to 3.0 to 198.1 ps at global route: the branch wires are estimated on M5 at the
-tree and routed on other layers, and the registers' mean arrival moved 30 ps later. The large leads
+140.1 ps after the tree to 3.0 to 198.1 ps at global route, and the registers' mean arrival moved
+30 ps later. The tree stage estimates clock wires with M5's values (``set_wire_rc -clock -layer M5``),
+while the global route's parasitics follow the layers that it assigns. The large leads
 cost the SRAM inputs their setup margin (``u_regs.clear_active_reg`` into two SRAMs of slice 3, -19.8
 and -15.1 ps). The `clk` port registers are 32.9 ps (slow) and 33.6 ps (fast) off their own mean.
 
@@ -106,8 +107,8 @@ write-data inputs miss hold by up to 50.7 ps (``table_request[71]_reg`` into ``w
 repair had brought the SRAM inputs to +5.0 ps (223 buffers); the detailed placement and the incremental
 global route after it moved the SRAM branch wires and took that back. TNS is 86 times the last run's.
 
-Diagnosis: each SRAM's clock hangs on one long branch wire, whose delay the tree stage estimates on M5
-and the global route gives whatever layer and detour its congestion leaves. The two runs differ only
+Diagnosis: each SRAM's clock hangs on one long branch wire, whose delay the tree stage estimates with
+M5's values and the global route with the layers and detours that it gives the wire. The two runs differ only
 in sixteen port buffers and the repairs' buffers, and an SRAM's lead at global route moved by up to
 74.5 ps between them (slice 3, sub-bank 1: 109.5 and 184.0 ps), and by up to 99 ps from the tree's
 figure within one run (slice 3, sub-bank 2: 106.8 ps after the tree, 205.7 ps at global route). The

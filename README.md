@@ -98,8 +98,9 @@ and the plan's Size section says where the rest lies.
   utilization of the L 55.5%, SLVT 11.1%, sixteen chains, signal wires on M2 to M7, nothing in the notch), the scan
   shift simulation of the final netlist (SCAN PASS), the four-state simulation (XCHECK PASS), the clock check at the
   port registers (CLOCK FAIL, 30.5 ps at SS), and the first RC and slack correlation. Each check was seen to fail on
-  a bad input (the floorplan check's wire items on `flow/wire_fault.tcl`'s copy in runs/first-full-pass.rst; the
-  others in earlier records).
+  a bad input: the floorplan check's wire items on `flow/wire_fault.tcl`'s copy, the scan simulation on
+  `scan-sim-fault`'s netlist (chains 3, 9 and 15) and the four-state check on `xcheck-fault`'s copy, all on this
+  database (runs/first-full-pass.rst), and the clock check on the first tree (runs/cts-trim.rst).
 - The routed layout picture (runs/first-full-pass-routed.png).
 - Flow through global route: the clock tree with its trim of gated branches and early registers, scan chains in clock
   leaf order, a buffer tree for `scan_en`, hold repair that keeps off the input ports' nets and puts scan-input buffers
