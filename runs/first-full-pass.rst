@@ -173,10 +173,23 @@ Diagnosis, item by item:
   the deck 40,833 V1 enclosures by M2. Fixed in commit b02dd29: the final stage writes its database,
   DEF and netlist before extraction, and the ECO stage without its round copies the routed database.
   Run on this routed database (``flow/final.tcl`` of that commit in a scratch folder), the final
-  stage wrote 218,160 patch rectangles into ``final.def``, where the first pass's held none; that DEF
-  has not been streamed and signed off yet. The shorts and the other rule misses come from the
-  detailed route stopped after its first pass. The 52 M2 shapes missing from the GDS are not
-  explained yet.
+  stage wrote 218,160 patch rectangles into ``final.def``, where the first pass's held none. The GDS
+  streamed from it, judged by ``signoff run signoff/lpm.toml -j 10 --only drc,lvs`` with its own
+  folder, gave::
+
+     FAIL  lvs          6 of 8 items passed, 677 s
+             fail pending/gds/wires: nothing fails under the pending row lpm:lvs:gds/wires: remove the row
+             fail shorts: 2471 shorts: ...
+     FAIL  drc          3 of 18 items passed, 2172 s
+             fail pending/gds/wires: nothing fails under the pending row lpm:drc:gds/wires: remove the row
+             fail rule/M4.AUX.3: 170 of 'M4 may not bend' ...
+             fail rule/M4.S.2: 180 of 'Min. horizontal spacing between M4 : 40nm' ...
+
+  The DRC markers fell from 46,533 to 710 in the same 206 windows, and the broken rules from 18 to 14:
+  the V1 enclosures by M2 (40,833) are gone, the M3 corner spacings fell from 4,285 to 4 and the M2
+  ones from 686 to 2. The 52 M2 shapes that were missing from the GDS are there, so they were patches
+  too, and both gds/wires rows left the pending list. The shorts (2,471 against 2,433) and the other
+  rule misses come from the detailed route stopped after its first pass.
 - ir: the worst point lies under the notch's south edge, next to slice 3's SRAMs, where the notch
   takes the VSS feed points of the 150 um row away.
 - clocks: the port-register items passed at 34.7 ps (SS), 33.3 ps (TT) and 31.8 ps (FF) against a

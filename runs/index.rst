@@ -236,6 +236,15 @@ area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows u
      - 0
      - 33,691 after the first pass; signoff: 80,365 LEF rule violations in the wires, 46,533 DRC markers in 206 of 1,026 windows
      - 43,782
+   * - :doc:`first-full-pass`, patches kept
+     - 21345dd
+     - final stage of commit b02dd29 on the same route, GDS, signoff drc and lvs only
+     - not read
+     - not read
+     - not read
+     - 0
+     - signoff: 710 DRC markers in 206 of 1,026 windows, 2,471 shorts in the GDS
+     - 43,782
    * - :doc:`second-full-pass`
      - 21345dd
      - global route (flow 8dfde50, 4 threads); detailed route stopped at 50% for memory

@@ -66,8 +66,8 @@ Figures before routing rest on placement or global-route parasitics.
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
 | starting utilization | 53% of the L | 53.0% of an L of 78,907 um2 (core) in a 374.2 by 267.3 um die; 55.5% routed (cells and SRAMs, fillers left out) | runs/first-full-pass.rst |
-| routability | detailed route converges | not converged: 33,691 violations after the first pass; signoff: 2,433 shorts in the GDS, 18 DRC rules broken in 206 of 1,026 windows (4,285 M3 corner-to-corner spacings in the first) | runs/first-full-pass.rst, runs/route-first-pass.rst |
-| DRC and LVS | no class of error beyond a stock block's | fail: the rules above, and 52 M2 shapes of the database missing from the GDS (cause not found) | runs/first-full-pass.rst |
+| routability | detailed route converges | not converged: 33,691 violations after the first pass; signoff reads 80,365 rule violations and 3,672 shorts in the routed wires | runs/first-full-pass.rst, runs/route-first-pass.rst |
+| DRC and LVS | no class of error beyond a stock block's | fail: 2,433 shorts in the GDS and 46,533 markers in 18 rules (206 of 1,026 windows); with the router's patches kept (commit b02dd29) 2,471 shorts and 710 markers in 14 rules | runs/first-full-pass.rst |
 | SLVT share | at most 32% of cells | 11.1% (11,713 of 105,230 cells) routed | runs/first-full-pass.rst |
 | signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check) | runs/first-full-pass.rst |
 | static IR drop | at most 3% per rail | fail: VDD 4.82%, VSS 5.55%, both at slice 3's SRAM clock branch buffer under the notch (308.1, 133.1 um), feed points at the 50 um bump pitch | runs/first-full-pass.rst |
@@ -130,8 +130,9 @@ and the plan's Size section says where the rest lies.
 - Static IR drop: VDD 4.82% and VSS 5.55% against 3%, at slice 3's SRAM clock branch buffer under the notch, where
   the notch leaves no VSS feed point above the row at 100 um.
 - DRC and LVS: signoff reads 80,365 violations of the LEF's rules and 3,672 shorts in the routed wires, 2,433 shorts
-  in the GDS and 18 DRC rules broken (46,533 markers in 206 of 1,026 windows), from the unconverged route and the
-  lost patches (below); 52 M2 shapes of the database are missing from the GDS, cause not found.
+  in the GDS and 18 DRC rules broken (46,533 markers in 206 of 1,026 windows) on the first full pass. With the
+  router's patches kept (below) the same route gives 710 markers in 14 rules and 2,471 shorts, and no shape of the
+  database is missing from the GDS (52 before); the rest comes from the unconverged route.
 - `clk` port registers: 30.5 ps off the mean at SS on the routed first pass by the own check's bar of 30 ps, while
   signoff's clocks check passes them at 34.7 ps against its 50 ps; the own check counts 1,280 port registers where
   signoff counts 1,310, and its mean arrival is 42 ps later than signoff's (684.5 against 642.4 ps), for a reason
@@ -141,7 +142,8 @@ and the plan's Size section says where the rest lies.
   drops them, and signoff found no patch on the first full pass, 36,692 M2 minimum-area misses and 40,833 V1
   enclosures by M2. Since commit b02dd29 the final stage writes its database, DEF and netlist before extraction
   and the ECO stage without its round copies the routed database; on the first pass's routed database its `final.def` holds 218,160 patch rectangles where
-  the first pass's held none (not yet streamed and signed off). The ECO round itself (`ECO_ROUND` 1)
+  the first pass's held none, and signoff's DRC on its GDS fell from 46,533 markers to 710 (runs/first-full-pass.rst).
+  The routing check has not been run on it. The ECO round itself (`ECO_ROUND` 1)
   still extracts before it edits, so its database would lose the patches of the nets it leaves alone.
 - The SRAM clock branch is not stable through global route: the leads swing by up to 99 ps from the tree's estimate,
   and the third run at global route had one SRAM clocked 31.6 ps after its registers (hold -50.7 ps) and slice 3's
