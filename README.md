@@ -25,9 +25,10 @@ route still stops after its first pass (`ROUTE_END_ITER` 0, 33,691 violations) a
 
 The routed block of the first full pass, signal wires on M2 to M7 over the SRAM outlines (runs/first-full-pass.rst).
 
-Later commits changed the flow from the clock tree on, each for a miss of that run: the SRAM branch picked for both
-corners (488d370), no chain end on a synchronizer (281aa67), scan-output buffers and scan-enable repair (6b3dedd), and
-the router's patches kept through extraction (b02dd29). A build at the current commit therefore does not give the
+Later commits changed the flow from the clock tree on: the SRAM branch picked for both corners (488d370, for the SRAM
+input hold buffers of review finding R10), and, for misses of the sign-off run, no chain end on a synchronizer
+(281aa67), scan-output buffers and scan-enable repair (6b3dedd), and the router's patches kept through extraction
+(b02dd29; on the same route signoff's DRC markers fell from 46,533 to 710). A build at the current commit therefore does not give the
 first pass's database again. The second full pass on these changes reached global route twice
 (runs/second-full-pass.rst), where the SRAM clock branch proved unstable (setup -126.7 ps, hold -50.7 ps at global
 route on flow 6b3dedd); no route has run on it to its end. Figures in this file come from the commits that the named
