@@ -46,6 +46,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set sram_branches [pick_sram_branches $sram_branches global_routing]
 }
 report_sram_branches $build/grt_sram_branch_pick.rpt
+# The pick's reconnections leave their nets marked invalid, which the global-route estimate does not clear,
+# and repair_design then stops on EST-0104 (inconsistent parasitics state). The placement estimate clears
+# the marks; the global-route estimate is then made again from the routes.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50

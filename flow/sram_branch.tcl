@@ -174,6 +174,13 @@ proc pick_sram_branches {branches source} {
     $buffer setLocation [expr {$px - $width / 2}] $py
   }
   detailed_placement -max_displacement {30 90}
+  # On global-route parasitics the nets that the pick and the legalization touched are routed again
+  # before the estimate: without their routes the estimate left them invalid, the leads were measured
+  # on stale wires and the repair that followed stopped on EST-0104 (inconsistent parasitics state).
+  if {$source eq "global_routing"} {
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+  }
   estimate_parasitics -$source
   return [measure_sram_branches $branches]
 }

@@ -175,7 +175,9 @@ and the plan's Size section says where the rest lies.
   kept; nothing measured on the new floorplan.
 - Correlation: the RC table is fitted to the first full pass's extraction; the 200-endpoint slack comparison and
   the stage margins have not been measured on the closing run, which has no extraction yet.
-- CI takes about 37 minutes (a clean clone of commit 831dd05) against an aim of 20.
+- CI took 18 minutes (1,081 s) on the last landed commit (fa200b1), within the aim of 20; a clean clone of
+  commit 831dd05 had taken about 37 minutes. The cause of the difference was not traced, so the aim is not yet shown
+  to hold from one run to the next.
 - A whole sign-off run takes about 3.5 hours at 8 jobs on this block: static IR drop alone 2 h 14 min, each mode's
   timing audit at SS over 30 minutes on one thread, and the routing check ended last, at 11,700 s.
 - Release 1.0 of the hand-off views waits for the closing run; `make views` has run only on the first full pass.
