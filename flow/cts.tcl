@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/fanout.tcl
 source $::env(FLOW_DIR)/trim.tcl
+source $::env(FLOW_DIR)/rehang.tcl
 source $::env(FLOW_DIR)/restitch.tcl
 source $::env(FLOW_DIR)/sram_branch.tcl
 load_design $build/detail.odb
@@ -43,6 +44,11 @@ detailed_placement -max_displacement {30 90}
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_DIR)/func.sdc
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# late leaves and gates of the ungated tree, hung on earlier nets before the trim (flow/rehang.tcl)
+puts "clock rehang clk: [rehang_late_leaves clk 0.85 30.0 [lindex $clock_buffers end]] leaves and gates"
+detailed_placement -max_displacement {30 90}
 estimate_parasitics -placement
 
 set trim_cell [lindex $clock_buffers 0]

@@ -160,7 +160,110 @@ FF), and ``repair_design`` then stopped on ``EST-0104``. The worst endpoints bef
 inputs of slice 3 (``u_slice_3.u_subbank_3.u_sram.u_memory/wd_in[107]``, -921.9 ps), against -168.6 ps after the
 clock tree stage on placement parasitics.
 
-Open: the re-pick at global route, and the parasitics state that it leaves for repair, have to be fixed before
-the global route stage completes. Its lead figures say the pick may take a net from a different clock branch at
-FF; the pick's tree net list and the cause of the SRAM write-data paths' pessimism at global route are the next
-things to trace.
+The first two runs above stopped there. The third run completed the stage, as below.
+
+Global route completed (flow 1bf203b)
+-------------------------------------
+
+The closing run was built again from synthesis into a new build folder through the clock tree stage (the
+flow of commit fa200b1; the global route stage's changes below touch nothing that the tree stage runs), then the
+global route stage ran by ``make grt`` with two fixes:
+
+- The nets that the pick and its legalization touch are routed again (``global_route -end_incremental``, then
+  ``-start_incremental``) before the estimate that measures the leads. Before, the leads were measured on the
+  old wires of moved nets.
+- A probe on the routed database reproduced ``EST-0104``: one disconnect and reconnect of an SRAM branch buffer's
+  input, the incremental route and ``estimate_parasitics -global_routing`` left the net marked invalid, and
+  ``repair_design`` stopped; a second run of the same probe with ``estimate_parasitics -placement`` before the
+  global-route estimate repaired (385 buffers). The global-route estimate rebuilds every routed net's parasitics
+  but does not clear the marks. The stage now makes the placement estimate and then the global-route estimate
+  after the pick.
+
+The tree stage's log of this build was overwritten by a restart that was stopped at once; its figures below
+come from its reports and from lines read off the log before that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - closing run, RTL 8b9771c
+     - clock tree stage (flow fa200b1)
+     - global route, before repair
+     - after the SRAM branch pick
+     - end of the global route stage (flow 1bf203b)
+   * - setup at SS
+     - -203.0 ps, TNS -42,351.5 ps
+     - -937.1 ps, TNS -234,584.2 ps
+     -
+     - -193.6 ps, TNS -36,297.6 ps
+   * - hold, worst of SS and FF
+     - +9.7 ps
+     - -64.6 ps
+     -
+     - -8.2 ps (SRAM read data into ``slice_result[334]_reg``)
+   * - SRAM leads at SS
+     - 67.5 to 111.9 ps, mean 90.9 ps
+     - 2.9 to 111.4 ps, mean 67.5 ps (the tree's pick, measured)
+     - 59.1 to 130.4 ps, mean 90.5 ps
+     - 49.9 to 153.0 ps, mean 95.2 ps
+   * - SRAM leads at FF
+     - 4.9 to 52.7 ps
+     - -45.6 to 38.2 ps
+     - -3.6 to 35.0 ps
+     - -17.2 to 57.9 ps
+   * - hold buffers on the 2,760 SRAM inputs
+     - 2
+     -
+     -
+     - 2
+   * - clk port registers at SS: mean, latest, worst off the mean
+     - 801.3, 878.4, 77.1 ps
+     -
+     -
+     - 838.8, 916.1, 77.3 ps
+   * - design area
+     -
+     -
+     -
+     - 44,101 um2
+   * - slew or capacitance misses
+     - 0
+     -
+     -
+     - 25 (worst 588.6 ps against 320 at ``u_slice_3.g_queue[1].u_queue.head_valid_reg/D``)
+
+The route took 8 minutes 48 seconds with no overflow: M2 40.1%, M3 43.0%, M4 38.7%, M5 22.7%, M6 22.6% and M7
+3.0% of capacity; the 60 um window round the inner corner ran at 78.7% on M2 and 80.1% on M3. The stage's
+repairs: 385 buffers on 221 nets for slew and capacitance, then setup repair from -323.0 to -227.6 ps (336
+buffers removed, 1,356 cells resized, 371 buffers inserted), then 489 hold buffers at scan inputs and the general
+hold repair.
+
+Causes read off this run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock leaf nets route on the signal layers. The router gives the clock layers (M4 to M7) only to clock nets
+  without a register or macro pin on them; a net with a sink takes any layer from M2. The SRAM branch's last net
+  into ``u_slice_3.u_subbank_3`` ran 86 um on M3 up the channel to the clock pin, while the estimate of the tree
+  stage takes every clock wire on M5. From the tree stage to the global route, the register mean at SS moved from
+  about 801 to 849 ps and the SRAM clock pins up to 100 ps later, so the tree's pick of the SRAM branches does not
+  hold at global route, and the stage picks again on the routes.
+- The -937.1 ps before repair is a write-data net, not the clock: bit 112 of the table write data from
+  ``place22126`` to the ``wd_in[112]`` pins of three south-row SRAMs (y 120.8 um, in the channels) and a buffer at
+  y 46.6 um was routed with 318 guide boxes (217 um of box length on M3, 145 on M5, 91 on M7) across a span of
+  about 80 by 90 um: 118 fF and 819 ps of wire delay, 2,460 ps of slew at the far buffer. The electrical repair on
+  the routes buffers such nets (setup -323.0 ps after it).
+- Setup paths carry hold buffers. After the tree stage the worst path, ``table_request[138]_reg`` into
+  ``u_slice_0.g_queue[2].u_queue.head_subbank[1]_reg`` (-203.0 ps), runs through eleven hold buffers of about
+  30 ps each. They serve hold at FF into registers that the tree clocks late: ``u_slice_1.compare_subbank[7]_reg``
+  takes its clock at 585.6 ps at FF and 928.5 ps at SS, against a median of 407.9 and 799.3 ps over the 14,636
+  registers. 289 registers lie more than 50 ps above the trim's target of 814.5 ps at SS. They hang on long tree
+  wires: ``clkbuf_5_15_0_clk_regs`` at (51.9, 30.1 um) drives a wire to a long-wire buffer (``wire26626``) at
+  (17.4, 194.3 um), which drives leaf buffers from x 3 to 144 um; the two stages take 121 and 83 ps at SS and 91
+  and 61 ps at FF. The tree builder's lower levels sit near its root in the south-west, while these leaf
+  clusters lie in the west column and the middle strip 150 to 200 um north. The trim can only delay early
+  registers, so these stay late, and the hold repair, which may break setup, buffers the shared nets in front of
+  them.
+
+Open after this run: the tree's late branches in the west column and the middle strip, with the hold buffers that
+they cause on setup paths; the SRAM leads' spread after the stage's repairs (49.9 to 153.0 ps at SS, -17.2 ps at
+FF for ``u_slice_1.u_subbank_2``); the 25 electrical misses; setup -193.6 ps. The detailed route's first pass on
+this database is recorded in :doc:`closing-route-first-pass`.

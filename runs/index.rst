@@ -335,3 +335,30 @@ area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows u
      - not run
      - not run
      - 43,867
+   * - :doc:`closing-cts`, flow fa200b1
+     - 8b9771c
+     - clock tree
+     - -203.0
+     - -42,352
+     - +9.7
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`closing-cts`, flow 1bf203b
+     - 8b9771c
+     - global route
+     - -193.6
+     - -36,298
+     - -8.2
+     - 0
+     - not run
+     - 44,101
+   * - :doc:`closing-route-first-pass`, flow 1bf203b
+     - 8b9771c
+     - detailed route, first pass
+     - -193.6 (global route)
+     - -36,298 (global route)
+     - -8.2 (global route)
+     - 0
+     - 42,219
+     - 44,101
