@@ -361,7 +361,13 @@ The tree builder balances the gated branches against the free registers coarsely
 it is built. Registers that arrive more than 15 ps before the 85th percentile of their clock's arrivals at SS, and
 port registers that arrive at all before it, get chains of BUFx4 between their leaf net and their clock pins, at
 most 12 pins a chain. Port budgets count from the mean arrival, so the port registers are held to the same target
-as the rest. Late registers are left as they are. Gated branches are trimmed first: a
+as the rest. Registers can only be delayed by the trim, so late ones are moved before it: the tree builder keeps
+the lower levels of the register tree near its root in the south-west and hangs leaf clusters of the west column
+and the middle strip on wires of 150 to 200 um, which left 281 registers more than 50 ps after the target.
+Each leaf buffer or clock gate of the ungated tree whose registers arrive more than 30 ps after the 85th percentile
+gets a BUFx12 of its own at the nearest pin of an earlier tree net, picked by an estimate of the buffer's and the
+wire's delay so that it arrives as near the target as it can without passing it; the trim then delays what comes
+out early. Gated branches are trimmed first: a
 gate whose latest register arrives early gets the chain in front of its own clock pin, so that the whole branch
 moves and the gate's enable gains the same time, and the branch's registers then need no chains of their own. A
 gate's enable still has the delay of the gate's own branch, about 100 ps, less than a full period, so gate enables

@@ -45,20 +45,29 @@ proc net_distance {net x y} {
   return $distance
 }
 
-# location of a net's pin nearest a point, other than those of an SRAM's own branch
-proc nearest_pin {net sram x y} {
+# a net's pin nearest a point, other than those of an SRAM's own branch
+proc nearest_iterm {net sram x y} {
   set best_distance 1e18
-  set best [list $x $y]
+  set best ""
   foreach iterm [$net getITerms] {
     if {[string match ${sram}_clk* [[$iterm getInst] getName]]} continue
     lassign [pin_location $iterm] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best [list $px $py]
+      set best $iterm
     }
   }
   return $best
+}
+
+# location of that pin
+proc nearest_pin {net sram x y} {
+  set iterm [nearest_iterm $net $sram $x $y]
+  if {$iterm eq ""} {
+    return [list $x $y]
+  }
+  return [pin_location $iterm]
 }
 
 # the tree net and the number of delay buffers after it that best give the SRAM its leads at both
@@ -76,7 +85,14 @@ proc pick_tree_net {nets slow_registers fast_registers slow_delay fast_delay x y
   foreach net $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [regexp {_clk(buf|dly_[0-9]+)$} [[$driver getInst] getName]]} continue
-    set pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    # The arrival is taken at the pin where the branch would start, not at the driver: on a long tree net,
+    # such as one that carries a re-hung leaf (flow/rehang.tcl), the wire to that pin took up to 100 ps,
+    # and four SRAMs picked from such nets came out after their registers at both corners.
+    set iterm [nearest_iterm $net "" $x $y]
+    if {$iterm eq ""} {
+      set iterm $driver
+    }
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set slow_lead [expr {$slow_registers - [pin_arrival $pin max] - $slow_delay}]
     set fast_lead [expr {$fast_registers - [pin_arrival $pin min] - $fast_delay}]
     set distance [expr {[net_distance $net $x $y] / 3.0}]
