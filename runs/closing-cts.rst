@@ -267,3 +267,109 @@ Open after this run: the tree's late branches in the west column and the middle 
 they cause on setup paths; the SRAM leads' spread after the stage's repairs (49.9 to 153.0 ps at SS, -17.2 ps at
 FF for ``u_slice_1.u_subbank_2``); the 25 electrical misses; setup -193.6 ps. The detailed route's first pass on
 this database is recorded in :doc:`closing-route-first-pass`.
+
+Late leaves re-hung (flows e025795 and 0a6bb2b)
+-----------------------------------------------
+
+The tree stage now hangs late leaf buffers and clock gates of the ungated tree on earlier tree nets before the
+trim (``flow/rehang.tcl``, described in the plan's clocks section). A tree-only probe on the same placement, which
+stopped after the trim and the split, judged it against the tree of flow fa200b1 (2 threads; arrivals at SS over
+the 14,636 registers, target the 85th percentile after the trim):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree-only probe
+     - flow fa200b1
+     - leaf buffers only
+     - leaf buffers and gates (flow e025795)
+   * - leaves and gates re-hung
+     - 0
+     - 15
+     - 62
+   * - registers more than 50 ps after the target
+     - 281
+     - 230
+     - 12
+   * - latest register at SS, 99th percentile
+     - 925.4, 880.1 ps
+     - 904.0, 879.0 ps
+     - 905.6, 821.9 ps
+   * - latest register at FF
+     - 517.1 ps
+     - 472.9 ps
+     - 473.5 ps
+   * - setup before the SRAM pick and repair
+     - -173.9 ps, TNS -88,977 ps
+     - -118.7 ps, TNS -76,707 ps
+     - -136.5 ps, TNS -80,081 ps
+
+The first stage run with it (flow e025795, 4 threads, 58 leaves and gates re-hung) picked four SRAM branches from
+long tree nets that carry re-hung leaves: the pick read the arrival at the net's driver, while the branch started
+at the far pin, and those SRAMs came out 38.4 to 59.1 ps after their registers at SS (-81.4 ps at FF). It was
+stopped after the tree, and commit 0a6bb2b reads the arrival at the pin where the branch starts. The stage of flow
+0a6bb2b then ran to its end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage, RTL 8b9771c
+     - flow fa200b1
+     - flow 0a6bb2b
+   * - setup after repair
+     - -203.0 ps, TNS -42,352 ps
+     - -152.5 ps, TNS -41,093 ps
+   * - hold after repair, hold buffers
+     - +9.7 ps
+     - +8.7 ps, 4,932, and 5,173 at scan inputs
+   * - clk port registers at SS: mean, latest, worst off the mean
+     - 801.3, 878.4, 77.1 ps
+     - 798.2, 823.9, 25.7 ps (23.1 ps at FF)
+   * - SRAM leads at SS
+     - 67.5 to 111.9 ps
+     - 78.2 to 132.7 ps, mean 97.1 ps
+   * - SRAM leads at FF
+     - 4.9 to 52.7 ps
+     - 9.5 to 46.1 ps
+   * - hold buffers on the 2,760 SRAM inputs
+     - 2
+     - 1
+   * - trim and split buffers
+     - not recorded
+     - 1,153 and 79
+   * - design area
+     - not recorded
+     - 43,922 um2
+
+The port registers now lie within the 30 ps of the specification at both corners on placement parasitics. The
+worst path after the stage starts at ``p2_req_valid`` and ends at ``u_merge_2.space_reg`` (-152.5 ps): after the
+input buffer a single BUFx2 hold buffer drives all 30 loads of the port (29.6 fF, 106.5 ps). Hold repair runs with
+setup violations allowed and after the setup repair, so nothing sizes such a buffer again. Then follow
+``table_request[142]_reg`` into slice 2's queue heads (-140.3 ps) and ``p3_rsp_ready`` into
+``u_merge_3.response_tag`` (-139.9 ps).
+
+The global route stage on this tree (flow 0a6bb2b) routed in 13 minutes without overflow (M2 40.2%, M3 42.5%) and
+stopped in its hold repair:
+
+::
+
+   worst slack max -766.9        (global route, before repair; TNS -261,296.8 ps, hold -221.2 ps)
+   SRAM clock lead at the slow corner: 20 SRAMs, 71.5 to 227.3 ps, mean 105.1 ps
+   [INFO RSZ-0038] Inserted 368 buffers in 221 nets.
+   final |  309 | 2536 | 620 | 38 | 185 | +0.1% | -316.413 | -18187.7 | -94400.0 | 2705 | u_slice_3.g_queue\[1\].u_queue.head_valid_reg/D
+   scan input hold pass 0: 290 SI pins under 5.0 ps, 540 buffers at 12.0 ps each
+   scan input hold pass 1: 58 SI pins under 5.0 ps, 62 buffers at 11.1 ps each
+   [INFO RSZ-0046] Found 617 endpoints with hold violations.
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (441, 77) usage=65535 limit=3400
+
+The usage of 65,535 is a count that went below zero in the router's incremental update. It came in the general
+hold repair, after the scan-input hold buffers had been made directly in the database inside the incremental
+session; whether those cause it is not shown. The run of flow 1bf203b passed the same steps on the tree without re-hung leaves. Setup after the stage's
+setup repair was -316.4 ps here against -227.6 ps there, although the tree stage ended 50.5 ps better: the re-pick
+at global route put ``u_slice_3.u_subbank_3`` 227.3 ps ahead of its registers at SS (94.5 ps at FF), and the
+worst endpoints before repair were SRAM address inputs of slice 3. The re-pick keeps each branch's number of delay
+buffers from the tree, so an SRAM whose lead moves by more than a buffer's delay at global route cannot be brought
+back.
+
+Open after this run: the global route stage of the current flow does not complete (``GRT-0229`` in hold repair);
+the re-pick's range at global route; the hold buffer that drives a whole port fanout after the tree stage.

@@ -362,3 +362,21 @@ area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows u
      - 0
      - 42,219
      - 44,101
+   * - :doc:`closing-cts`, flow 0a6bb2b
+     - 8b9771c
+     - clock tree
+     - -152.5
+     - -41,093
+     - +8.7
+     - not run
+     - not run
+     - 43,922
+   * - :doc:`closing-cts`, flow 0a6bb2b
+     - 8b9771c
+     - global route, stopped in hold repair (``GRT-0229``)
+     - -316.4 (after setup repair)
+     - -94,400 (after setup repair)
+     - not reached
+     - 0
+     - not run
+     - not recorded

@@ -30,16 +30,17 @@ Since then the RTL (table read register, commit 8b9771c), the floorplan (16 um c
 logic of slices 2 and 3 under its SRAMs), the power grid (M8 straps every 7.2 um), the RC table and the flow from
 the clock tree on have changed, each for a miss or a finding of the first full pass. A build at the current commit
 therefore does not give the first pass's database again. The closing run on these changes has been built from
-synthesis through detailed placement (-1.3 ps at SS on placement parasitics, runs/closing-first.rst) and the clock
-tree (runs/closing-cts.rst). Its first tree came out about 320 ps later than the second full pass's, because the
-core clock pin stood 250 um from the tree's root; with the pin on the south edge, port registers trimmed to the
-common target and delay buffers in the SRAM clock branches (commit ebc94da) setup after the clock tree stage went
-from -409.5 to -176.2 ps and the hold buffers on SRAM inputs from 79 to 17, and to 1 with a lead target of 90 ps
-(commit 5199ad9). Global route on that tree is in runs/closing-cts.rst as well: it routes without overflow, but stops
-before its repair after the SRAM clock branch's re-pick, which is not yet fixed. No detailed route, extraction or sign-off run has been made on the new floorplan.
-Figures in this file come from the run records named with them: the first full pass is flow 2a906c8 on RTL
-21345dd, the closing run's placement flow 13cb065 and its clock tree and global route flows 659fe67, ebc94da and
-5199ad9, all on RTL 8b9771c.
+synthesis through detailed placement (runs/closing-first.rst), the clock tree and global route
+(runs/closing-cts.rst), and one pass of the detailed route (runs/closing-route-first-pass.rst). The global route
+stage now completes: the SRAM clock branch's re-pick routes the nets it touches again and clears the estimator's
+marks before repair (commit 1bf203b), and on flow 1bf203b the stage ended at -193.6 ps of setup without overflow.
+The first detailed-route pass on that database left 42,219 violations in 43 minutes, the channels nearly clean
+and the open logic holding 83%. The late registers behind the setup misses came from long wires of the tree
+builder's lower levels; the tree now hangs late leaves and gates on earlier tree nets before the trim (commits
+e025795, 0a6bb2b). No route to its end, extraction or sign-off run has been made on the new floorplan. Figures in
+this file come from the run records named with them: the first full pass is flow 2a906c8 on RTL 21345dd, the
+closing run's placement flow 13cb065 and its clock tree and global route flows 659fe67 to 0a6bb2b, all on RTL
+8b9771c.
 
 ## RTL freeze
 
@@ -72,15 +73,15 @@ Figures before routing rest on placement or global-route parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | routed, signoff: -59.3 ps, 217 of 32,041 endpoints, 3.084 ns in all (`table_request[139]_reg` through a fanout of 121 into `table_request[24]_reg`); second full pass at global route -136.7 ps, TNS -229.1 ps (the wire from slice 1 into `slice_result[220]_reg`); closing run after the clock tree -168.6 ps, TNS -59,519 ps on placement parasitics (`table_request[138]_reg` into the slices' queue heads, flow 5199ad9) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | routed, signoff: -59.3 ps, 217 of 32,041 endpoints, 3.084 ns in all (`table_request[139]_reg` through a fanout of 121 into `table_request[24]_reg`); second full pass at global route -136.7 ps, TNS -229.1 ps (the wire from slice 1 into `slice_result[220]_reg`); closing run after the clock tree -152.5 ps, TNS -41,093 ps on placement parasitics (`p2_req_valid` through a hold buffer that drives the port's 30 loads, flow 0a6bb2b); at global route -193.6 ps, TNS -36,298 ps (flow 1bf203b, `table_request[140]_reg` into slice 3's queue heads) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst |
 | hold at SS and FF | 8 ps uncertainty | routed, signoff: -8.6 ps at FF (6 endpoints, all on scan inputs), -2.9 ps at SS and -4.6 ps at TT (1 endpoint), in both modes | runs/first-full-pass.rst |
-| registers on port paths | within 30 ps of the mean arrival | routed, signoff: `clk` 34.7 ps at SS, 33.3 at TT, 31.8 at FF (bar 50 ps, 5% of the period), `ring_clk` 8.6 ps; own clock check with its tighter bar of 30 ps, corrected to signoff's registers and mean: the same 34.7 ps at SS and 31.8 ps at FF (CLOCK FAIL); closing run after the clock tree: `clk` port registers up to 77.8 ps off their own mean at SS on placement parasitics (flow 5199ad9) | runs/first-full-pass.rst, runs/first-pass-clocks.rst, runs/closing-cts.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 2 on the routed first pass; second full pass 1 after the tree and 6 at global route (14 on the tree of commit a13cabd); closing run 1 after the tree (flow 5199ad9; 17 with the lead target of flow ebc94da) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst |
+| registers on port paths | within 30 ps of the mean arrival | routed, signoff: `clk` 34.7 ps at SS, 33.3 at TT, 31.8 at FF (bar 50 ps, 5% of the period), `ring_clk` 8.6 ps; own clock check with its tighter bar of 30 ps, corrected to signoff's registers and mean: the same 34.7 ps at SS and 31.8 ps at FF (CLOCK FAIL); closing run after the clock tree: `clk` port registers within 25.7 ps of their mean at SS and 23.1 ps at FF on placement parasitics (flow 0a6bb2b, late leaves re-hung; 77.1 ps before) | runs/first-full-pass.rst, runs/first-pass-clocks.rst, runs/closing-cts.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 2 on the routed first pass; second full pass 1 after the tree and 6 at global route (14 on the tree of commit a13cabd); closing run 1 after the tree (flow 0a6bb2b; 17 with the lead target of flow ebc94da), 2 at global route (flow 1bf203b) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst |
 | shift mode at 100 MHz | met | routed, signoff: setup met at SS, TT and FF; hold as in functional mode; SCAN PASS through all sixteen chains of the final netlist | runs/first-full-pass.rst |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
 | starting utilization | 53% of the L | 53.0% of an L of 78,907 um2 (core) in a 374.2 by 267.3 um die; 55.5% routed (cells and SRAMs, fillers left out) | runs/first-full-pass.rst |
-| routability | detailed route converges | not converged: 33,691 violations after the first pass; signoff reads 80,365 rule violations and 3,672 shorts in the routed wires; no detailed route yet on the closing run's floorplan | runs/first-full-pass.rst, runs/route-first-pass.rst |
+| routability | detailed route converges | not converged: 33,691 violations after the first pass; signoff reads 80,365 rule violations and 3,672 shorts in the routed wires; closing run's floorplan: 42,219 after the first pass (flow 1bf203b), channels 352, open logic 83%; not routed to its end | runs/first-full-pass.rst, runs/route-first-pass.rst, runs/closing-route-first-pass.rst |
 | DRC and LVS | no class of error beyond a stock block's | fail: 2,433 shorts in the GDS and 46,533 markers in 18 rules (206 of 1,026 windows); with the router's patches kept (commit b02dd29) 2,471 shorts and 710 markers in 14 rules | runs/first-full-pass.rst |
 | SLVT share | at most 32% of cells | 11.1% (11,713 of 105,230 cells) routed | runs/first-full-pass.rst |
 | signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check) | runs/first-full-pass.rst |
@@ -139,7 +140,12 @@ and the plan's Size section says where the rest lies.
   ebc94da with delay buffers from an early tree net.
 - The closing run's clock tree (runs/closing-cts.rst): the core clock pin on the south edge under the tree's root
   and port registers trimmed to the common target took the trim's target from 1,035.0 to 796.8 ps and setup after
-  the stage from -409.5 to -176.2 ps.
+  the stage from -409.5 to -176.2 ps. Late leaves and gates of the ungated tree hung on earlier tree nets before the
+  trim (commits e025795, 0a6bb2b) took the `clk` port registers from 77.1 to 25.7 ps off their mean at SS and setup
+  after the stage from -203.0 to -152.5 ps.
+- The global route stage completes with the SRAM branch re-pick (commit 1bf203b: -193.6 ps, no overflow), and the
+  closing run's first detailed-route pass is mapped by region (runs/closing-route-first-pass.rst): the 16 um
+  channels without cells took the channels from 2,325 violations to 352.
 - The merge unit's orders of arrival asserted on every run of the own bench (`make -f tb/bench.mk bench`), each
   assertion seen to fail on its planted fault (`order-fault`).
 
@@ -149,26 +155,25 @@ and the plan's Size section says where the rest lies.
   chain end on a synchronizer), port buffers, the scan enable's slew, the router's patches, static IR drop (M8
   straps, estimate 1.98% on VDD and 1.76% on VSS) and clock slew (long clock nets split) have not been routed and
   signed off yet.
-- Routing: the detailed route has not run on the new floorplan. On the first full pass's floorplan its first pass
-  left 33,691 violations after about 1.5 hours at 8 threads and 38 GB, and a second pass was on pace for about three
-  hours; the route map of that pass put 78.5% of the violations in the open logic, rising with the cells' share of a
-  tile, and 7.4% in the channels (runs/route-map.rst). The 16 um channels without cells answer the channels; the
-  open logic's M2 pin access is not yet answered beyond the placement density of 0.45.
+- Routing: the detailed route has not run to its end on the new floorplan. Its first pass on the closing run's
+  global route (flow 1bf203b) left 42,219 violations in 43 minutes at 8 threads (37.3 GB peak), as many as the first
+  pass on the older floorplan; the channels are nearly clean (352), and the open logic holds 83% at 102 a tile, its
+  cells now filling 43.5% of it against 33.6% there, led by M2 end-of-line keep-outs (runs/closing-route-first-pass.rst).
+  The open logic's M2 pin access is not answered beyond the placement density of 0.45, and convergence is not shown.
 - The route stage needs 38 GB and the sign-off run 13 GB at once for about an hour, so they cannot run side by side
   on this machine, and the route and the sign-off run together take longer than one working session.
-- Setup on the closing run: -176.2 ps after the clock tree stage on placement parasitics (`table_request[138]_reg`
-  into the slices' queue heads, then `p3_rsp_ready` into `u_merge_3.response_tag`). The first full pass ended at
-  -59.3 ps routed, and hold at -8.6 ps on scan inputs without the ECO round.
-- Clocks on the closing run's tree: the `clk` port registers spread to 75.5 ps off their own mean at SS through a few
-  late registers that the trim cannot move earlier (bar 30 ps, signoff's 50 ps); with a lead target of 60 ps at SS
-  five SRAMs were clocked after their registers at FF and 17 SRAM inputs kept hold buffers (review finding R10).
-  With the SS target of 90 ps (commit 5199ad9) every SRAM is ahead of its registers at FF after the tree and one
-  SRAM input keeps a hold buffer.
-- The global route stage does not complete on the closing run. The route itself ends without overflow in 11
-  minutes, but the SRAM clock branch's re-pick at global route puts some SRAMs after their registers (to -25.3 ps
-  at SS and -233.0 ps at FF) and repair then stops on `EST-0104` (runs/closing-cts.rst). `make flow` at this
-  commit therefore stops in the global route stage. Setup before repair there is -921.9 ps, on slice 3's SRAM
-  write-data inputs.
+- The global route stage of the current flow (commit 0a6bb2b) does not complete: on the tree with re-hung leaves it
+  stopped in its hold repair on `GRT-0229` (a router usage count of 65,535, which went below zero in the
+  incremental update), after setup repair had reached -316.4 ps (runs/closing-cts.rst). `make flow` at this commit
+  therefore stops in the global route stage. The stage of commit 1bf203b completed on the earlier tree at -193.6 ps.
+- Setup on the closing run: -152.5 ps after the clock tree stage on placement parasitics, where a BUFx2 hold buffer
+  after `p2_req_valid`'s input buffer drives all 30 loads (hold repair runs after setup repair and may break setup),
+  then `table_request[142]_reg` into slice 2's queue heads and `p3_rsp_ready` into `u_merge_3.response_tag`. The
+  first full pass ended at -59.3 ps routed, and hold at -8.6 ps on scan inputs without the ECO round.
+- SRAM clock leads: 78.2 to 132.7 ps at SS and 9.5 to 46.1 ps at FF after the tree (flow 0a6bb2b), one SRAM input
+  with a hold buffer (review finding R10), but the re-pick at global route spreads them to 71.5 to 227.3 ps at SS,
+  because it keeps each branch's number of delay buffers; clock leaf nets, the SRAM branches' last nets among them,
+  route on the signal layers from M2 while the tree's estimate takes M5 (runs/closing-cts.rst).
 - Static IR drop: VDD 4.82% and VSS 5.55% against 3% signed off on the first full pass's grid; the new grid rests on
   the own estimate until `signoff run --only ir` runs on a routed block.
 - DRC and LVS: 710 markers in 14 rules and 2,471 shorts on the first full pass's unconverged route with its patches
