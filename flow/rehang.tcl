@@ -97,7 +97,8 @@ proc rehang_late_leaves {clock_name fraction tolerance cell} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       set driver_inst [$driver getInst]
-      if {![regexp {^(BUF|INV)} [[$driver_inst getMaster] getName]]} continue
+      # a buffer keeps the clock's polarity; the tree's nets are all driven by buffers
+      if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
       # the leaf's own nets and the SRAM branches are left alone
       if {[dict exists $leaves [$driver_inst getName]] || [regexp {_clk(buf|dly_[0-9]+)$} [$driver_inst getName]]} continue
       set source [pin_arrival [$driver_inst getName]/[[$driver getMTerm] getName] max]
