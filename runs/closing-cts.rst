@@ -364,7 +364,9 @@ stopped in its hold repair:
 
 The usage of 65,535 is a count that went below zero in the router's incremental update. It came in the general
 hold repair, after the scan-input hold buffers had been made directly in the database inside the incremental
-session; whether those cause it is not shown. The run of flow 1bf203b passed the same steps on the tree without re-hung leaves. Setup after the stage's
+session. A probe of the same stage that routed the nets dirtied so far (``global_route -end_incremental``) right
+after the scan-input hold buffers, before the general repair, stopped there with the same error at the same edge,
+so the count goes wrong by the time the scan-input buffers are in, not in the general hold repair. The run of flow 1bf203b passed the same steps on the tree without re-hung leaves. Setup after the stage's
 setup repair was -316.4 ps here against -227.6 ps there, although the tree stage ended 50.5 ps better: the re-pick
 at global route put ``u_slice_3.u_subbank_3`` 227.3 ps ahead of its registers at SS (94.5 ps at FF), and the
 worst endpoints before repair were SRAM address inputs of slice 3. The re-pick keeps each branch's number of delay

@@ -164,7 +164,8 @@ and the plan's Size section says where the rest lies.
   on this machine, and the route and the sign-off run together take longer than one working session.
 - The global route stage of the current flow (commit 0a6bb2b) does not complete: on the tree with re-hung leaves it
   stopped in its hold repair on `GRT-0229` (a router usage count of 65,535, which went below zero in the
-  incremental update), after setup repair had reached -316.4 ps (runs/closing-cts.rst). `make flow` at this commit
+  incremental update), after setup repair had reached -316.4 ps; a probe that routed the dirty nets right after the
+  scan-input hold buffers stopped there with the same error (runs/closing-cts.rst). `make flow` at this commit
   therefore stops in the global route stage. The stage of commit 1bf203b completed on the earlier tree at -193.6 ps.
 - Setup on the closing run: -152.5 ps after the clock tree stage on placement parasitics, where a BUFx2 hold buffer
   after `p2_req_valid`'s input buffer drives all 30 loads (hold repair runs after setup repair and may break setup),
