@@ -106,8 +106,7 @@ report_endpoint_slacks $build/cts_endpoints_before.txt 200
 
 # timing repair after the tree, setup at the slow corner and hold at both, with the stage's margins
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50
-repair_hold $::env(CTS_HOLD_MARGIN_PS) -placement
+repair_setup_and_hold $::env(CTS_SETUP_MARGIN_PS) $::env(CTS_HOLD_MARGIN_PS) -placement 50
 
 detailed_placement -max_displacement {30 90}
 check_placement -verbose

@@ -39,8 +39,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 20
-repair_hold 0
+repair_setup_and_hold 0 0 "" 20
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -82,7 +82,8 @@ proc repair_scan_hold {margin estimate} {
 set ::scan_hold_serial 0
 
 # hold repair from the hold buffer list
-proc repair_hold {margin {estimate ""}} {
+# ALLOW_SETUP 0 keeps the repair from breaking setup, for the pass after the second setup repair.
+proc repair_hold {margin {estimate ""} {allow_setup 1}} {
   repair_scan_hold $margin $estimate
   set barred {}
   set dont_use [read_list dont_use]
@@ -108,9 +109,24 @@ proc repair_hold {margin {estimate ""}} {
   }
   set_dont_use $barred
   set_dont_touch $port_nets
-  repair_timing -hold -hold_margin $margin -allow_setup_violations
+  set allow [expr {$allow_setup ? {-allow_setup_violations} : {}}]
+  repair_timing -hold -hold_margin $margin {*}$allow
   unset_dont_touch $port_nets
   unset_dont_use $barred
+}
+
+# setup repair, hold repair, then both again
+# The hold repair may break setup and comes after the setup repair, so nothing sized its buffers again:
+# after the clock tree of flow 0a6bb2b, setup repair had reached -63.4 ps and the hold repair's 4,932
+# buffers took it to -152.5 ps, where a BUFx2 hold buffer drove the 30 loads of p2_req_valid. On that
+# stage's database, a second setup repair took setup from -165.6 to -91.4 ps (TNS -45,483 to -5,069 ps)
+# and left 80 endpoints short of hold (-17.8 ps), and a hold repair that may not break setup mended
+# them with 68 buffers, at -91.3 ps.
+proc repair_setup_and_hold {setup_margin hold_margin estimate max_passes} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $max_passes
+  repair_hold $hold_margin $estimate
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $max_passes
+  repair_hold $hold_margin $estimate 0
 }
 
 # electrical repair that reaches the scan enable's nets too
