@@ -99,6 +99,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 report_sram_branches $build/cts_sram_branch.rpt
 
+# port budgets on the finished tree
+# The SDC counts port budgets from a register at the mean clock arrival, picked when the SDC is read.
+# Read right after the tree, before the re-hang, the trim, the split and the SRAM branches, it left
+# the stage repairing and reporting port paths against a register picked on the unfinished tree: the
+# stage of flow a937f2d reported -79.0 ps, and the same database read again -92.0 ps.
+read_checked_sdc $::env(SDC_DIR)/func.sdc
+estimate_parasitics -placement
+
 # timing on the built tree before repair, for the margin table
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -14,7 +14,8 @@ proc scan_hold_name {block} {
 
 proc repair_scan_hold {margin estimate} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lindex [read_list hold_buffers] 0]]
+  set hold_cell [lindex [get_lib_cells */[lindex [read_list hold_buffers] 0]] 0]
+  set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   set pins {}
   foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
     set pin [get_full_name $cell]/SI
@@ -37,20 +38,16 @@ proc repair_scan_hold {margin estimate} {
     dict for {pin entry} $short {
       lassign $entry slack count
       set iterm [sta::sta_to_db_pin [get_pins $pin]]
-      set inst [$iterm getInst]
-      set net [$iterm getNet]
+      set box [[$iterm getInst] getBBox]
+      set location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
       for {set i 0} {$i < $count} {incr i} {
-        # Names count on from those that earlier stages left in the database.
+        # Names count on from those that earlier stages left in the database. The buffer goes in through
+        # the resizer, placed before it is connected, so that the incremental global route sees each
+        # change as the resizer's own: the same buffers made directly in the database were followed by
+        # a router usage count below zero in the global route stage (GRT-0229 and GRT-0228).
         set name [scan_hold_name $block]
-        set buffer [odb::dbInst_create $block $master $name]
-        set out [odb::dbNet_create $block ${name}_net]
-        $iterm disconnect
-        $iterm connect $out
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $out
-        $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
-        $buffer setPlacementStatus PLACED
-        set net $out
+        insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -location $location -buffer_name $name \
+          -net_name ${name}_net
       }
       incr added $count
     }

@@ -9,6 +9,14 @@ set sram_chain_cell [lindex [read_list clock_buffers] 0]
 set sram_chain_limit 8
 set sram_chain_delay {24.0 13.0}
 
+# at global route, the most that a candidate net's nearest pin may lie nearer to or farther from the SRAM's
+# clock pin than the branch's buffer does, in um
+# The pick estimates a lead with the branch delay measured where the branch stands, and a move also moves
+# the branch buffer and its wire. At global route the pick keeps the number of delay buffers, so it cannot
+# mend a wrong move in its second pass: on the tree of flow a937f2d it put u_slice_3.u_subbank_3 286.7 ps
+# ahead of its registers at SS. Within this window the measured delay still holds.
+set sram_pick_window 20.0
+
 # nets of the clock tree below a root, without the SRAMs' own branches, whose nets a pick destroys
 proc tree_nets {root_name} {
   set nets {}
@@ -77,8 +85,9 @@ proc nearest_pin {net sram x y} {
 # at both corners, while the tree's own delays at FF are about half those at SS. Most tree nets near
 # an SRAM are therefore either too early at SS or too late at FF, and delay buffers from an early net
 # move the two leads in the tree's own proportion.
-proc pick_tree_net {nets slow_registers fast_registers slow_delay fast_delay x y counts} {
+proc pick_tree_net {nets sram slow_registers fast_registers slow_delay fast_delay window x y counts} {
   lassign $::sram_chain_delay chain_slow chain_fast
+  set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   set best ""
   set best_count 0
   set best_cost 1e9
@@ -91,6 +100,12 @@ proc pick_tree_net {nets slow_registers fast_registers slow_delay fast_delay x y
     set iterm [nearest_iterm $net "" $x $y]
     if {$iterm eq ""} {
       set iterm $driver
+    }
+    # WINDOW is empty or {distance of the branch buffer from the clock pin, most change}.
+    if {[llength $window]} {
+      lassign $window start_distance most
+      lassign [nearest_pin $net $sram $x $y] px py
+      if {abs((abs($px - $x) + abs($py - $y)) / $units - $start_distance) > $most} continue
     }
     set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set slow_lead [expr {$slow_registers - [pin_arrival $pin max] - $slow_delay}]
@@ -105,6 +120,9 @@ proc pick_tree_net {nets slow_registers fast_registers slow_delay fast_delay x y
         set best_cost $cost
       }
     }
+  }
+  if {$best eq "" && [llength $window]} {
+    return [pick_tree_net $nets $sram $slow_registers $fast_registers $slow_delay $fast_delay {} $x $y $counts]
   }
   return [list $best $best_count]
 }
@@ -169,19 +187,22 @@ proc pick_sram_branches {branches source} {
   set block [ord::get_db_block]
   set width [[[lindex [dict get $branches [lindex [dict keys $branches] 0]] 0] getMaster] getWidth]
   dict for {name branch} $branches {
-    lassign $branch buffer tree slow_delay fast_delay
+    lassign $branch buffer tree slow_delay fast_delay start_distance
     set registers [sram_fanin_registers $name]
     set slow_registers [mean_register_arrival $registers max]
     set fast_registers [mean_register_arrival $registers min]
     lassign [pin_location [[$block findInst $name] findITerm clk]] x y
     set counts [list [branch_chain_length $name]]
+    set window [list $start_distance $::sram_pick_window]
     if {$source eq "placement"} {
+      set window {}
       set counts {}
       for {set count 0} {$count <= $::sram_chain_limit} {incr count} {
         lappend counts $count
       }
     }
-    lassign [pick_tree_net $tree $slow_registers $fast_registers $slow_delay $fast_delay $x $y $counts] source_net count
+    lassign [pick_tree_net $tree $name $slow_registers $fast_registers $slow_delay $fast_delay $window $x $y \
+      $counts] source_net count
     # The buffer stands at the tree net's pin nearest the SRAM, so that the net carries a short stub
     # and the branch buffer drives the wire to the SRAM; next to the SRAM, the wire's load slowed every
     # other sink of the net (17 ps at port 0's request registers).
@@ -201,10 +222,11 @@ proc pick_sram_branches {branches source} {
   return [measure_sram_branches $branches]
 }
 
-# each branch's delay from its buffer's input to the SRAM's clock pin at both corners, and the mean
-# delay of a chain buffer
+# each branch's delay from its buffer's input to the SRAM's clock pin at both corners, the length of its
+# wire in um (buffer output to clock pin), and the mean delay of a chain buffer
 proc measure_sram_branches {branches} {
   set block [ord::get_db_block]
+  set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   set chain_slow 0.0
   set chain_fast 0.0
   set chain_count 0
@@ -213,7 +235,10 @@ proc measure_sram_branches {branches} {
     set input [$buffer getName]/A
     set slow_delay [expr {[pin_arrival $name/clk max] - [pin_arrival $input max]}]
     set fast_delay [expr {[pin_arrival $name/clk min] - [pin_arrival $input min]}]
-    dict set branches $name [list $buffer $tree $slow_delay $fast_delay]
+    lassign [pin_location [$buffer findITerm Y]] bx by
+    lassign [pin_location [[$block findInst $name] findITerm clk]] x y
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / $units}]
+    dict set branches $name [list $buffer $tree $slow_delay $fast_delay $distance]
     set first [$block findInst ${name}_clkdly_1]
     if {$first eq "NULL"} continue
     set count 0
