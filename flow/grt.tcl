@@ -50,9 +50,13 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_endpoint_slacks $build/grt_endpoints_before.txt 200
 
 # repair on global route parasitics, setup at the slow corner and hold at both
-# The router follows every change of the repairs from here, as in the platform's own flow. Started
-# after the repairs, incremental routing once stopped in detailed placement with signal 11 in
-# GlobalRouter::addDirtyNet, after hold repair had added nets that the router did not know.
+# The resizer's commands (repair_design, repair_timing, insert_buffer) open an incremental global route
+# session of their own on global-route parasitics, and close it when they end. Run inside a session that
+# the script had opened, they nested a second one, and the router's usage count went below zero, presumably
+# from changes that both sessions took (GRT-0229 in the hold repair of flow
+# 0a6bb2b, GRT-0228 in the second setup repair of flow a937f2d, GRT-0229 in the first setup repair of
+# flow 7dd6dcb, each on a different gcell). The script's own sessions now wrap only its direct database
+# edits (the SRAM branch pick) and the legalizations.
 global_route -start_incremental
 
 # SRAM clock branch, picked again on the global route's wires
@@ -66,14 +70,16 @@ report_sram_branches $build/grt_sram_branch_pick.rpt
 # The pick's reconnections leave their nets marked invalid, which the global-route estimate does not clear,
 # and repair_design then stops on EST-0104 (inconsistent parasitics state). The placement estimate clears
 # the marks; the global-route estimate is then made again from the routes.
+global_route -end_incremental -allow_congestion
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
 repair_design_with_scan_enable
-repair_setup_and_hold $::env(GRT_SETUP_MARGIN_PS) $::env(GRT_HOLD_MARGIN_PS) "" 50
+repair_setup_and_hold $::env(GRT_SETUP_MARGIN_PS) $::env(GRT_HOLD_MARGIN_PS) -global_routing 50
 
 # legalize and reroute what moved
 set_placement_padding -global -left 1 -right 1
+global_route -start_incremental
 detailed_placement -max_displacement {30 90}
 global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
 check_placement -verbose

@@ -42,9 +42,8 @@ proc repair_scan_hold {margin estimate} {
       set location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
       for {set i 0} {$i < $count} {incr i} {
         # Names count on from those that earlier stages left in the database. The buffer goes in through
-        # the resizer, placed before it is connected, so that the incremental global route sees each
-        # change as the resizer's own: the same buffers made directly in the database were followed by
-        # a router usage count below zero in the global route stage (GRT-0229 and GRT-0228).
+        # the resizer, which on global-route parasitics routes the new nets in an incremental session of
+        # its own; so it must not run inside one opened by the script (see flow/grt.tcl).
         set name [scan_hold_name $block]
         insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -location $location -buffer_name $name \
           -net_name ${name}_net
@@ -55,7 +54,15 @@ proc repair_scan_hold {margin estimate} {
       $pass [dict size $short] $margin $added $step]
     incr total $added
     if {!$added} break
-    detailed_placement -max_displacement {30 90}
+    # On the global route the router follows the legalization's moves in a session of its own; the
+    # buffers themselves go in through the resizer, which routes its new nets in its own session.
+    if {$estimate eq "-global_routing"} {
+      global_route -start_incremental
+      detailed_placement -max_displacement {30 90}
+      global_route -end_incremental -allow_congestion
+    } else {
+      detailed_placement -max_displacement {30 90}
+    }
     if {$estimate ne ""} {
       estimate_parasitics $estimate
     }
