@@ -33,8 +33,15 @@ set clock_buffers [read_list clock_buffers]
 set barred [lmap cell [get_lib_cells */BUF*] { get_name $cell }]
 set barred [lmap name $barred { expr {$name in $clock_buffers || $name in [read_list dont_use] ? [continue] : $name} }]
 set_dont_use $barred
+# One tree for the clock gates and the registers: by default the tree builder treats the 298 gates on clk
+# as macros and builds them a tree of their own, with the 1,640 registers on clk in a second tree behind
+# twelve delay buffers, so the two parted at the clk port and no path between them shared any clock path;
+# the specification's 5% derate on about 800 ps of insertion on each side then cost 76 ps of the worst
+# slack after the stage. With -no_insertion_delay it builds one tree, and the trim balances the gates'
+# branches: the stage ended at -38.1 ps (TNS -952 ps) against -77.0 ps (TNS -6,274 ps), with the port
+# registers 17.8 ps off their mean at SS and 25.8 at FF, in a probe of this stage (commit 4c7e07e).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 unset_dont_use $barred
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {30 90}
@@ -101,9 +108,11 @@ report_sram_branches $build/cts_sram_branch.rpt
 
 # port budgets on the finished tree
 # The SDC counts port budgets from a register at the mean clock arrival, picked when the SDC is read.
-# Read right after the tree, before the re-hang, the trim, the split and the SRAM branches, it left
-# the stage repairing and reporting port paths against a register picked on the unfinished tree: the
-# stage of flow a937f2d reported -79.0 ps, and the same database read again -92.0 ps.
+# Read only right after the tree, before the re-hang, the trim, the split and the SRAM branches, it left
+# the stage repairing port paths against a register picked on the unfinished tree. The pick still moves
+# the port paths' slack by about 20 ps from one read to the next: registers whose midway latency lies
+# at the mean differ in their late arrival, which the input delays start from (after this read the
+# stage of flow 7dd6dcb reported -77.0 ps, and its database read again -98.8 ps, with another register).
 read_checked_sdc $::env(SDC_DIR)/func.sdc
 estimate_parasitics -placement
 
