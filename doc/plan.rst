@@ -347,7 +347,9 @@ them, so that their 50 ps input hold needs no delay buffers on the 2,760 SRAM in
 same time. The flow takes the SRAM clock pins off before the tree is built and gives each SRAM its own buffer from
 the register tree. The buffer's source net, and up to eight BUFx4 delay buffers between that net and the branch
 buffer, are picked for a lead of 90 ps at SS and at least 30 ps at FF, after the tree on placement parasitics and
-again at global route on the global route's wires. The delay buffers are needed because the wire of up to 90 um
+again at global route on the global route's wires. At global route the pick keeps each branch's number of delay
+buffers and looks only at tree nets whose nearest pin lies within 20 um of the branch buffer's own distance from
+the clock pin, where the branch delay measured in place still holds. The delay buffers are needed because the wire of up to 90 um
 from the rows to a north-row SRAM's clock pin takes about 60 ps at both corners, while the tree's own delays at FF
 are about half those at SS, so that few tree nets near an SRAM give both leads on their own. For the same reason
 the FF lead comes to about half the SS lead less 20 ps, and the SS target of 90 ps is the one that meets the FF
@@ -357,8 +359,12 @@ floor covers the 50 ps input hold and 8 ps of uncertainty less the shortest cloc
 SS every path into an SRAM input loses the lead that the read path gains, and the ceiling keeps that loss to a
 tenth of the period.
 
-The tree builder balances the gated branches against the free registers coarsely, so the flow trims the tree after
-it is built. Registers that arrive more than 15 ps before the 85th percentile of their clock's arrivals at SS, and
+The tree builder makes one tree of the clock gates and the registers on ``clk``. By default it would treat the gates
+as macros and build them a tree of their own, with the registers on ``clk`` in a second tree behind a chain of delay
+buffers, the two parting at the port; no path between a gated and an ungated register would then share any clock
+path, and the specification's 5% derate, early and late, would fall on all of each side's insertion delay (76 ps of
+the worst slack on the closing run's tree). The tree builder balances the gated branches against the free registers
+coarsely, so the flow trims the tree after it is built. Registers that arrive more than 15 ps before the 85th percentile of their clock's arrivals at SS, and
 port registers that arrive at all before it, get chains of BUFx4 between their leaf net and their clock pins, at
 most 12 pins a chain. Port budgets count from the mean arrival, so the port registers are held to the same target
 as the rest. Registers can only be delayed by the trim, so late ones are moved before it: the tree builder keeps

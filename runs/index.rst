@@ -380,3 +380,66 @@ area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows u
      - 0
      - not run
      - not recorded
+   * - :doc:`closing-route-end`, global route of flow 1bf203b
+     - 8b9771c
+     - detailed route to its end, extraction (no ECO round)
+     - -204.9 (extracted)
+     - -90,733 (extracted)
+     - -26.6 (extracted)
+     - 0
+     - 0 (router, after eight passes)
+     - 44,101
+   * - :doc:`closing-timing-probes`, probe on the tree of flow 0a6bb2b, non-default rules off
+     - 8b9771c
+     - global route
+     - -146.7
+     - -30,849
+     - -3.1
+     - 0
+     - not run
+     - 43,980
+   * - :doc:`closing-timing-probes`, flow a937f2d
+     - 8b9771c
+     - clock tree
+     - -79.0 (-92.0 read again)
+     - -4,587
+     - +10.0
+     - not run
+     - not run
+     - 43,969
+   * - :doc:`closing-timing-probes`, flow a937f2d
+     - 8b9771c
+     - global route, stopped in the second setup repair (``GRT-0228``)
+     - -143.2 (after the first setup repair)
+     - -16,414 (after the first setup repair)
+     - not reached
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`closing-timing-probes`, flow 7dd6dcb
+     - 8b9771c
+     - clock tree
+     - -77.0 (-98.8 read again)
+     - -6,274
+     - +8.7
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`closing-timing-probes`, flow 7dd6dcb
+     - 8b9771c
+     - global route, stopped in the first setup repair (``GRT-0229``)
+     - -150.1 (before repair)
+     - -63,355 (before repair)
+     - -47.4 (before repair)
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`closing-timing-probes`, probe of the tree stage of commit 4c7e07e with one tree
+     - 8b9771c
+     - clock tree
+     - -38.1
+     - -952
+     - +9.6
+     - not run
+     - not run
+     - 44,021

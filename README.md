@@ -31,16 +31,17 @@ logic of slices 2 and 3 under its SRAMs), the power grid (M8 straps every 7.2 um
 the clock tree on have changed, each for a miss or a finding of the first full pass. A build at the current commit
 therefore does not give the first pass's database again. The closing run on these changes has been built from
 synthesis through detailed placement (runs/closing-first.rst), the clock tree and global route
-(runs/closing-cts.rst), and one pass of the detailed route (runs/closing-route-first-pass.rst). The global route
-stage now completes: the SRAM clock branch's re-pick routes the nets it touches again and clears the estimator's
-marks before repair (commit 1bf203b), and on flow 1bf203b the stage ended at -193.6 ps of setup without overflow.
-The first detailed-route pass on that database left 42,219 violations in 43 minutes, the channels nearly clean
-and the open logic holding 83%. The late registers behind the setup misses came from long wires of the tree
-builder's lower levels; the tree now hangs late leaves and gates on earlier tree nets before the trim (commits
-e025795, 0a6bb2b). No route to its end, extraction or sign-off run has been made on the new floorplan. Figures in
-this file come from the run records named with them: the first full pass is flow 2a906c8 on RTL 21345dd, the
-closing run's placement flow 13cb065 and its clock tree and global route flows 659fe67 to 0a6bb2b, all on RTL
-8b9771c.
+(runs/closing-cts.rst), and the detailed route of flow 1bf203b's global route has now run to its own end: it
+converged to zero violations in 2 h 53 min on 8 threads (41.0 GB), and its extraction reads -204.9 ps of setup
+without the ECO round (runs/closing-route-end.rst). That database's timing is not the closing run's: since then
+the tree stage builds one tree for the clock gates and the registers, repairs setup again after hold, and the
+global route stage takes the tree's non-default rules off, keeps the SRAM branch re-pick within reach of the
+branch's measured delay and no longer nests its own incremental route session around the resizer's
+(runs/closing-timing-probes.rst). On probes of those stages the tree stage ends at -38.1 ps (TNS -952 ps) against
+-152.5 ps at flow 0a6bb2b. No sign-off run has been made on the new floorplan. Figures in this file come from the
+run records named with them: the first full pass is flow 2a906c8 on RTL 21345dd, the closing run's placement flow
+13cb065, its clock tree and global route flows 659fe67 to 739ad32, and the route to its end the global route of
+flow 1bf203b, all on RTL 8b9771c.
 
 ## RTL freeze
 
@@ -73,15 +74,15 @@ Figures before routing rest on placement or global-route parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | routed, signoff: -59.3 ps, 217 of 32,041 endpoints, 3.084 ns in all (`table_request[139]_reg` through a fanout of 121 into `table_request[24]_reg`); second full pass at global route -136.7 ps, TNS -229.1 ps (the wire from slice 1 into `slice_result[220]_reg`); closing run after the clock tree -152.5 ps, TNS -41,093 ps on placement parasitics (`p2_req_valid` through a hold buffer that drives the port's 30 loads, flow 0a6bb2b); at global route -193.6 ps, TNS -36,298 ps (flow 1bf203b, `table_request[140]_reg` into slice 3's queue heads) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst |
-| hold at SS and FF | 8 ps uncertainty | routed, signoff: -8.6 ps at FF (6 endpoints, all on scan inputs), -2.9 ps at SS and -4.6 ps at TT (1 endpoint), in both modes | runs/first-full-pass.rst |
-| registers on port paths | within 30 ps of the mean arrival | routed, signoff: `clk` 34.7 ps at SS, 33.3 at TT, 31.8 at FF (bar 50 ps, 5% of the period), `ring_clk` 8.6 ps; own clock check with its tighter bar of 30 ps, corrected to signoff's registers and mean: the same 34.7 ps at SS and 31.8 ps at FF (CLOCK FAIL); closing run after the clock tree: `clk` port registers within 25.7 ps of their mean at SS and 23.1 ps at FF on placement parasitics (flow 0a6bb2b, late leaves re-hung; 77.1 ps before) | runs/first-full-pass.rst, runs/first-pass-clocks.rst, runs/closing-cts.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 2 on the routed first pass; second full pass 1 after the tree and 6 at global route (14 on the tree of commit a13cabd); closing run 1 after the tree (flow 0a6bb2b; 17 with the lead target of flow ebc94da), 2 at global route (flow 1bf203b) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | routed, signoff: -59.3 ps, 217 of 32,041 endpoints, 3.084 ns in all (`table_request[139]_reg` through a fanout of 121 into `table_request[24]_reg`); second full pass at global route -136.7 ps, TNS -229.1 ps (the wire from slice 1 into `slice_result[220]_reg`); closing run after the clock tree -152.5 ps, TNS -41,093 ps on placement parasitics (`p2_req_valid` through a hold buffer that drives the port's 30 loads, flow 0a6bb2b); at global route -193.6 ps, TNS -36,298 ps (flow 1bf203b, `table_request[140]_reg` into slice 3's queue heads), and routed to its end and extracted -204.9 ps, TNS -90,733 ps without the ECO round (flow 1bf203b's global route); after the tree stage of flow 7dd6dcb -77.0 ps, TNS -6,274 ps (-98.8 ps read again, with another reference register for the port budgets), and with one tree for gates and registers -38.1 ps, TNS -952 ps (probe of the tree stage, adopted in commit 739ad32) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst, runs/closing-route-end.rst, runs/closing-timing-probes.rst |
+| hold at SS and FF | 8 ps uncertainty | routed, signoff: -8.6 ps at FF (6 endpoints, all on scan inputs), -2.9 ps at SS and -4.6 ps at TT (1 endpoint), in both modes; closing run's floorplan routed and extracted (flow 1bf203b's global route, no ECO round): -26.6 ps at FF on a scan input | runs/first-full-pass.rst, runs/closing-route-end.rst |
+| registers on port paths | within 30 ps of the mean arrival | routed, signoff: `clk` 34.7 ps at SS, 33.3 at TT, 31.8 at FF (bar 50 ps, 5% of the period), `ring_clk` 8.6 ps; own clock check with its tighter bar of 30 ps, corrected to signoff's registers and mean: the same 34.7 ps at SS and 31.8 ps at FF (CLOCK FAIL); closing run after the clock tree: `clk` port registers within 25.7 ps of their mean at SS and 23.1 ps at FF on placement parasitics (flow 0a6bb2b, late leaves re-hung; 77.1 ps before); one tree for gates and registers: 17.8 ps at SS and 25.8 ps at FF after the tree stage (probe, commit 739ad32); the route of flow 1bf203b's tree (before the re-hang), extracted: 75.9 ps at SS, 60.8 ps at FF | runs/first-full-pass.rst, runs/first-pass-clocks.rst, runs/closing-cts.rst, runs/closing-timing-probes.rst, runs/closing-route-end.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 2 on the routed first pass; second full pass 1 after the tree and 6 at global route (14 on the tree of commit a13cabd); closing run 1 after the tree (flow 0a6bb2b; 17 with the lead target of flow ebc94da), 2 at global route (flow 1bf203b); one tree for gates and registers: 9 after the tree (probe of the tree stage, commit 739ad32) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst, runs/closing-timing-probes.rst |
 | shift mode at 100 MHz | met | routed, signoff: setup met at SS, TT and FF; hold as in functional mode; SCAN PASS through all sixteen chains of the final netlist | runs/first-full-pass.rst |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
 | starting utilization | 53% of the L | 53.0% of an L of 78,907 um2 (core) in a 374.2 by 267.3 um die; 55.5% routed (cells and SRAMs, fillers left out) | runs/first-full-pass.rst |
-| routability | detailed route converges | not converged: 33,691 violations after the first pass; signoff reads 80,365 rule violations and 3,672 shorts in the routed wires; closing run's floorplan: 42,219 after the first pass (flow 1bf203b), channels 352, open logic 83%; not routed to its end | runs/first-full-pass.rst, runs/route-first-pass.rst, runs/closing-route-first-pass.rst |
+| routability | detailed route converges | closing run's floorplan: converged, 0 violations after eight passes (42,219, 7,426, 5,075, 114, 10, 5, 5, 0) in 2 h 53 min on 8 threads, 41.0 GB, on flow 1bf203b's global route; not yet judged by signoff's routing check. First full pass: not converged, 33,691 violations after its only pass, and signoff read 80,365 rule violations and 3,672 shorts | runs/closing-route-end.rst, runs/closing-route-first-pass.rst, runs/first-full-pass.rst |
 | DRC and LVS | no class of error beyond a stock block's | fail: 2,433 shorts in the GDS and 46,533 markers in 18 rules (206 of 1,026 windows); with the router's patches kept (commit b02dd29) 2,471 shorts and 710 markers in 14 rules | runs/first-full-pass.rst |
 | SLVT share | at most 32% of cells | 11.1% (11,713 of 105,230 cells) routed | runs/first-full-pass.rst |
 | signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check) | runs/first-full-pass.rst |
@@ -90,8 +91,8 @@ Figures before routing rest on placement or global-route parasitics.
 | instances | about 50,000 (estimate) | 92,034 cells after synthesis, 105,230 routed (fillers and taps left out) | runs/port-request-gate.rst, runs/first-full-pass.rst |
 | bench coverage | 90% of lines and branches | passed in the first full pass's signoff run | runs/first-full-pass.rst |
 | mutants | 26 of 30, 14 of 20 in control logic | passed in the first full pass's signoff run; four survivors in `lpm_merge` (runs/mutants-first.rst) | runs/first-full-pass.rst |
-| RC correlation | 5% | C before routing within 4% of the fit on M2 to M5, the fit 9% higher on M6 and 26% on M7; R before routing 4 to 54% above the fit (M2) | runs/first-full-pass.rst |
-| slack correlation, stage margins | 25 ps | global route to extracted on the 200 worst endpoints: mean +2.0 ps, spread 22.1 ps, no correlation (0.035); margins not yet set from it | runs/first-full-pass.rst |
+| RC correlation | 5% | on the converged route of the closing run's floorplan (flow 1bf203b's global route): R within 1% of the fit on M2 to M7; C off by 12% on M2 and M3, 8% on M4, 6% on M5, 5% on M6 and 15% on M7 (RC CHECK FAIL); the refit is not yet in the flow | runs/closing-route-end.rst, runs/first-full-pass.rst |
+| slack correlation, stage margins | 25 ps | global route to extracted on 199 of the 200 worst endpoints of the converged route (flow 1bf203b): mean -29.2 ps, standard deviation 27.9 ps, correlation 0.563, 47% within 25 ps against the 90% held (SLACK CHECK FAIL); margins not yet set from it | runs/closing-route-end.rst, runs/first-full-pass.rst |
 
 The instance count stays above the requirement's estimate. `LOOKUPS_IN_FLIGHT` is at the bottom of its range (12),
 and the plan's Size section says where the rest lies.
@@ -148,6 +149,15 @@ and the plan's Size section says where the rest lies.
   channels without cells took the channels from 2,325 violations to 352.
 - The merge unit's orders of arrival asserted on every run of the own bench (`make -f tb/bench.mk bench`), each
   assertion seen to fail on its planted fault (`order-fault`).
+- The detailed route on the closing run's floorplan run to its end (runs/closing-route-end.rst): zero violations
+  after eight passes in 2 h 53 min on 8 threads, 41.0 GB, with its extraction, the RC and slack correlation on it
+  and the routed picture.
+- Timing fixes of the tree and global route stages, each from a probe on the closing run's databases
+  (runs/closing-timing-probes.rst): setup repaired again after hold repair (-165.6 -> -91.3 ps on the tree stage's
+  database), the tree's non-default rules taken off before global route (first route 13 min -> 2.5 min), the SRAM
+  branch re-pick kept within 20 um of the branch's measured place (leads 69.7-286.7 -> 52.2-133.7 ps at SS), no
+  incremental route session of the script's own around the resizer's repairs, and one tree for the clock gates and
+  the registers (tree stage -77.0 -> -38.1 ps).
 
 ## Open items
 
@@ -155,35 +165,37 @@ and the plan's Size section says where the rest lies.
   chain end on a synchronizer), port buffers, the scan enable's slew, the router's patches, static IR drop (M8
   straps, estimate 1.98% on VDD and 1.76% on VSS) and clock slew (long clock nets split) have not been routed and
   signed off yet.
-- Routing: the detailed route has not run to its end on the new floorplan. Its first pass on the closing run's
-  global route (flow 1bf203b) left 42,219 violations in 43 minutes at 8 threads (37.3 GB peak), as many as the first
-  pass on the older floorplan; the channels are nearly clean (352), and the open logic holds 83% at 102 a tile, its
-  cells now filling 43.5% of it against 33.6% there, led by M2 end-of-line keep-outs (runs/closing-route-first-pass.rst).
-  The open logic's M2 pin access is not answered beyond the placement density of 0.45, and convergence is not shown.
-- The route stage needs 38 GB and the sign-off run 13 GB at once for about an hour, so they cannot run side by side
-  on this machine, and the route and the sign-off run together take longer than one working session.
-- The global route stage of the current flow (commit 0a6bb2b) does not complete: on the tree with re-hung leaves it
-  stopped in its hold repair on `GRT-0229` (a router usage count of 65,535, which went below zero in the
-  incremental update), after setup repair had reached -316.4 ps; a probe that routed the dirty nets right after the
-  scan-input hold buffers stopped there with the same error (runs/closing-cts.rst). `make flow` at this commit
-  therefore stops in the global route stage. The stage of commit 1bf203b completed on the earlier tree at -193.6 ps.
-- Setup on the closing run: -152.5 ps after the clock tree stage on placement parasitics, where a BUFx2 hold buffer
-  after `p2_req_valid`'s input buffer drives all 30 loads (hold repair runs after setup repair and may break setup),
-  then `table_request[142]_reg` into slice 2's queue heads and `p3_rsp_ready` into `u_merge_3.response_tag`. The
-  first full pass ended at -59.3 ps routed, and hold at -8.6 ps on scan inputs without the ECO round.
-- SRAM clock leads: 78.2 to 132.7 ps at SS and 9.5 to 46.1 ps at FF after the tree (flow 0a6bb2b), one SRAM input
-  with a hold buffer (review finding R10), but the re-pick at global route spreads them to 71.5 to 227.3 ps at SS,
-  because it keeps each branch's number of delay buffers; clock leaf nets, the SRAM branches' last nets among them,
-  route on the signal layers from M2 while the tree's estimate takes M5 (runs/closing-cts.rst).
+- The global route stage at commit 739ad32 (one tree, no nested route sessions) is being built; its probe on the two-tree database of flow 7dd6dcb had passed the hold repair that the earlier runs stopped around (runs/closing-timing-probes.rst).
+- Routing converged on the closing run's floorplan (runs/closing-route-end.rst), but on flow 1bf203b's global route;
+  the closing run's own route, its ECO round and signoff's routing, DRC and LVS checks on it are still to come. The
+  route stage takes about three hours and 41 GB, so it cannot run beside the sign-off run (13 GB) on this machine,
+  and the route and the sign-off run together take longer than one working session: the next session starts the
+  route first, from the cached global-route database.
+- Setup: the routed and extracted block of flow 1bf203b reads -204.9 ps (TNS -90,733 ps) without the ECO round. The
+  clock-path derate on a tree that parted at the port cost 76 ps after the tree stage (runs/closing-timing-probes.rst);
+  the tree stage now builds one tree (-38.1 ps after the stage in its probe), but the clock gates' branches still
+  come out late against the registers hung straight on the tree, and a trunk shared by each region's gates and
+  registers is not built. Read again, a stage's database times up to 22 ps worse on port paths than the stage
+  reported, because the SDC's reference register for the port budgets is picked anew at each read.
+- Hold: -26.6 ps at FF on the routed extraction, on a scan input between two gated branches 92 ps apart at FF; the
+  trim balances the tree at SS only. 4,362 scan-input and 2,647 other hold buffers after the tree stage with one
+  tree.
+- SRAM clock leads: 79.2 to 113.8 ps at SS after the tree stage with one tree, with 9 hold buffers on SRAM inputs
+  against none for review finding R10; on the routed block of flow 1bf203b 25.7 to 121.7 ps. The leads are not yet
+  held inside the plan's band (30 to 100 ps at SS, 25 to 80 ps at FF) at every stage, and the clock leaf nets route
+  on M2 and M3 while the tree's estimate takes M5.
+- Electrical: 522 slew or capacitance misses on the routed extraction of flow 1bf203b before the ECO round; the
+  re-hang leaves one leaf buffer input at 618.9 ps of slew on two-tree builds.
 - Static IR drop: VDD 4.82% and VSS 5.55% against 3% signed off on the first full pass's grid; the new grid rests on
   the own estimate until `signoff run --only ir` runs on a routed block.
 - DRC and LVS: 710 markers in 14 rules and 2,471 shorts on the first full pass's unconverged route with its patches
-  kept; nothing measured on the new floorplan.
-- Correlation: the RC table is fitted to the first full pass's extraction; the 200-endpoint slack comparison and
-  the stage margins have not been measured on the closing run, which has no extraction yet.
-- CI took 18 minutes (1,081 s) on the last landed commit (fa200b1), within the aim of 20; a clean clone of
-  commit 831dd05 had taken about 37 minutes. The cause of the difference was not traced, so the aim is not yet shown
-  to hold from one run to the next.
+  kept; nothing measured by signoff on the new floorplan.
+- Correlation: on the converged route, R holds within 1% but C lies up to 15% off the fit (RC CHECK FAIL), and the
+  global route's slack lies 29.2 ps above the extracted on average, 47% of the 200 worst endpoints within 25 ps
+  (SLACK CHECK FAIL). The refitted table and the stage margins from that measurement are not yet in the flow; both
+  change every stage's input.
+- CI took 19 minutes (1,163 s) on the last landed commit (cacfa77), within the aim of 20; a clean clone of commit
+  831dd05 had taken about 37 minutes. The cause of the difference was not traced.
 - A whole sign-off run takes about 3.5 hours at 8 jobs on this block: static IR drop alone 2 h 14 min, each mode's
   timing audit at SS over 30 minutes on one thread, and the routing check ended last, at 11,700 s.
 - Release 1.0 of the hand-off views waits for the closing run; `make views` has run only on the first full pass.
