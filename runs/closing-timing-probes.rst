@@ -253,3 +253,49 @@ when they end; the stage script had opened one of its own around all its repairs
 on different gcells in different runs and, in flow 7dd6dcb, in the first repair that removed buffers. The stage
 now opens its own sessions only around its direct database edits (the SRAM branch pick) and the legalizations,
 the scan-input hold repair's included (commit 4c7e07e).
+
+A probe of the global route stage of commit 4c7e07e on the tree database of flow 7dd6dcb (two trees) completed in
+54 min 6 s (4.9 GB):
+
+::
+
+   global route, before repair     -150.1 ps   TNS -63,355 ps   hold -47.4 ps
+   SRAM lead after the re-pick     70.7 to 141.4 ps at SS after the stage, 1 hold buffer on SRAM inputs
+   first setup repair              -53.6 ps    TNS -5,979 ps
+   hold repair                     60 scan-input and 113 other hold buffers
+   second setup repair             -53.1 ps    TNS -6,136 ps   (537 buffers removed, 528 put in)
+   last hold repair                39 buffers
+   after legalization and reroute  -67.4 ps    TNS -17,341 ps   hold -0.6 ps
+   clk port registers              31.8 ps off the mean at SS, 24.6 at FF; 21 electrical misses; 44,007 um2
+
+No count error came, in a run whose second setup repair removed 537 buffers. The last legalization and the
+incremental route after it cost 14.3 ps of the worst slack and 11,205 ps of total negative slack, and left hold
+0.6 ps short: the repairs' new cells stand where the legalization moves their neighbours.
+
+Tree and global route stages of flow 739ad32
+--------------------------------------------
+
+``make grt`` at commit 739ad32 (one tree for gates and registers; no script session around the resizer's repairs)
+rebuilt both stages on the closing run's detailed placement. The tree stage reproduced its probe to the figure
+(-38.1 ps, TNS -952 ps, hold +9.6 ps, 44,021 um2) in 34 min. The global route stage completed in 25 min:
+
+::
+
+   non-default rules taken off 610 nets
+   global route 3 min 32 s, no overflow: M2 37.9%, M3 38.6%, M4 37.2%, M5 22.0%, M6 23.8%, M7 3.8%
+   before repair                   -84.9 ps    TNS -11,475 ps   hold -10.8 ps
+   SRAM lead after the re-pick     43.0 to 118.7 ps at SS (17 delay buffers)
+   first setup repair              -17.4 ps    TNS -308 ps
+   hold repair                     63 scan-input and 303 other hold buffers
+   second setup repair             -15.3 ps    TNS -239 ps
+   last hold repair                2 scan-input and 2 other hold buffers
+   after legalization and reroute  -15.5 ps    TNS -288 ps      hold +3.3 ps
+
+   clk port registers              18.7 ps off the mean at SS (mean 706.9 ps), 18.7 ps at FF
+   SRAM lead                       42.9 to 116.4 ps at SS; u_slice_3.u_subbank_2 -12.9 ps at FF
+   hold buffers on SRAM inputs     9
+   electrical                      4 slew or capacitance misses
+   design area                     44,060 um2
+
+The worst path starts at ``p3_rsp_ready`` and ends at ``u_merge_3.response_next_hop[5]_reg``. This database is
+the closing run's global route at commit 739ad32; it has not been routed in detail.

@@ -443,3 +443,30 @@ area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows u
      - not run
      - not run
      - 44,021
+   * - :doc:`closing-timing-probes`, probe of the global route stage of commit 4c7e07e on the tree of flow 7dd6dcb
+     - 8b9771c
+     - global route
+     - -67.4
+     - -17,341
+     - -0.6
+     - 0
+     - not run
+     - 44,007
+   * - :doc:`closing-timing-probes`, flow 739ad32
+     - 8b9771c
+     - clock tree
+     - -38.1
+     - -952
+     - +9.6
+     - not run
+     - not run
+     - 44,021
+   * - :doc:`closing-timing-probes`, flow 739ad32
+     - 8b9771c
+     - global route
+     - -15.5
+     - -288
+     - +3.3
+     - 0
+     - not run
+     - 44,060

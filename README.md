@@ -37,8 +37,9 @@ without the ECO round (runs/closing-route-end.rst). That database's timing is no
 the tree stage builds one tree for the clock gates and the registers, repairs setup again after hold, and the
 global route stage takes the tree's non-default rules off, keeps the SRAM branch re-pick within reach of the
 branch's measured delay and no longer nests its own incremental route session around the resizer's
-(runs/closing-timing-probes.rst). On probes of those stages the tree stage ends at -38.1 ps (TNS -952 ps) against
--152.5 ps at flow 0a6bb2b. No sign-off run has been made on the new floorplan. Figures in this file come from the
+(runs/closing-timing-probes.rst). Built by `make grt` at commit 739ad32, the tree stage ends at -38.1 ps (TNS -952
+ps) against -152.5 ps at flow 0a6bb2b, and the global route stage at -15.5 ps (TNS -288 ps), hold +3.3 ps, without
+overflow; that database has not been routed in detail yet. No sign-off run has been made on the new floorplan. Figures in this file come from the
 run records named with them: the first full pass is flow 2a906c8 on RTL 21345dd, the closing run's placement flow
 13cb065, its clock tree and global route flows 659fe67 to 739ad32, and the route to its end the global route of
 flow 1bf203b, all on RTL 8b9771c.
@@ -74,10 +75,10 @@ Figures before routing rest on placement or global-route parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | routed, signoff: -59.3 ps, 217 of 32,041 endpoints, 3.084 ns in all (`table_request[139]_reg` through a fanout of 121 into `table_request[24]_reg`); second full pass at global route -136.7 ps, TNS -229.1 ps (the wire from slice 1 into `slice_result[220]_reg`); closing run after the clock tree -152.5 ps, TNS -41,093 ps on placement parasitics (`p2_req_valid` through a hold buffer that drives the port's 30 loads, flow 0a6bb2b); at global route -193.6 ps, TNS -36,298 ps (flow 1bf203b, `table_request[140]_reg` into slice 3's queue heads), and routed to its end and extracted -204.9 ps, TNS -90,733 ps without the ECO round (flow 1bf203b's global route); after the tree stage of flow 7dd6dcb -77.0 ps, TNS -6,274 ps (-98.8 ps read again, with another reference register for the port budgets), and with one tree for gates and registers -38.1 ps, TNS -952 ps (probe of the tree stage, adopted in commit 739ad32) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst, runs/closing-route-end.rst, runs/closing-timing-probes.rst |
-| hold at SS and FF | 8 ps uncertainty | routed, signoff: -8.6 ps at FF (6 endpoints, all on scan inputs), -2.9 ps at SS and -4.6 ps at TT (1 endpoint), in both modes; closing run's floorplan routed and extracted (flow 1bf203b's global route, no ECO round): -26.6 ps at FF on a scan input | runs/first-full-pass.rst, runs/closing-route-end.rst |
-| registers on port paths | within 30 ps of the mean arrival | routed, signoff: `clk` 34.7 ps at SS, 33.3 at TT, 31.8 at FF (bar 50 ps, 5% of the period), `ring_clk` 8.6 ps; own clock check with its tighter bar of 30 ps, corrected to signoff's registers and mean: the same 34.7 ps at SS and 31.8 ps at FF (CLOCK FAIL); closing run after the clock tree: `clk` port registers within 25.7 ps of their mean at SS and 23.1 ps at FF on placement parasitics (flow 0a6bb2b, late leaves re-hung; 77.1 ps before); one tree for gates and registers: 17.8 ps at SS and 25.8 ps at FF after the tree stage (probe, commit 739ad32); the route of flow 1bf203b's tree (before the re-hang), extracted: 75.9 ps at SS, 60.8 ps at FF | runs/first-full-pass.rst, runs/first-pass-clocks.rst, runs/closing-cts.rst, runs/closing-timing-probes.rst, runs/closing-route-end.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 2 on the routed first pass; second full pass 1 after the tree and 6 at global route (14 on the tree of commit a13cabd); closing run 1 after the tree (flow 0a6bb2b; 17 with the lead target of flow ebc94da), 2 at global route (flow 1bf203b); one tree for gates and registers: 9 after the tree (probe of the tree stage, commit 739ad32) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst, runs/closing-timing-probes.rst |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | routed, signoff: -59.3 ps, 217 of 32,041 endpoints, 3.084 ns in all (`table_request[139]_reg` through a fanout of 121 into `table_request[24]_reg`); second full pass at global route -136.7 ps, TNS -229.1 ps (the wire from slice 1 into `slice_result[220]_reg`); closing run after the clock tree -152.5 ps, TNS -41,093 ps on placement parasitics (`p2_req_valid` through a hold buffer that drives the port's 30 loads, flow 0a6bb2b); at global route -193.6 ps, TNS -36,298 ps (flow 1bf203b, `table_request[140]_reg` into slice 3's queue heads), and routed to its end and extracted -204.9 ps, TNS -90,733 ps without the ECO round (flow 1bf203b's global route); after the tree stage of flow 7dd6dcb -77.0 ps, TNS -6,274 ps (-98.8 ps read again, with another reference register for the port budgets), and with one tree for gates and registers -38.1 ps, TNS -952 ps (probe of the tree stage, adopted in commit 739ad32); closing run at global route -15.5 ps, TNS -288 ps (flow 739ad32, `p3_rsp_ready` into `u_merge_3.response_next_hop[5]_reg`) | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst, runs/closing-route-end.rst, runs/closing-timing-probes.rst |
+| hold at SS and FF | 8 ps uncertainty | routed, signoff: -8.6 ps at FF (6 endpoints, all on scan inputs), -2.9 ps at SS and -4.6 ps at TT (1 endpoint), in both modes; closing run's floorplan routed and extracted (flow 1bf203b's global route, no ECO round): -26.6 ps at FF on a scan input; closing run at global route +3.3 ps (flow 739ad32) | runs/first-full-pass.rst, runs/closing-route-end.rst, runs/closing-timing-probes.rst |
+| registers on port paths | within 30 ps of the mean arrival | routed, signoff: `clk` 34.7 ps at SS, 33.3 at TT, 31.8 at FF (bar 50 ps, 5% of the period), `ring_clk` 8.6 ps; own clock check with its tighter bar of 30 ps, corrected to signoff's registers and mean: the same 34.7 ps at SS and 31.8 ps at FF (CLOCK FAIL); closing run after the clock tree: `clk` port registers within 25.7 ps of their mean at SS and 23.1 ps at FF on placement parasitics (flow 0a6bb2b, late leaves re-hung; 77.1 ps before); one tree for gates and registers: 17.8 ps at SS and 25.8 ps at FF after the tree stage (probe, commit 739ad32), 18.7 ps at both at global route (flow 739ad32); the route of flow 1bf203b's tree (before the re-hang), extracted: 75.9 ps at SS, 60.8 ps at FF | runs/first-full-pass.rst, runs/first-pass-clocks.rst, runs/closing-cts.rst, runs/closing-timing-probes.rst, runs/closing-route-end.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | 2 on the routed first pass; second full pass 1 after the tree and 6 at global route (14 on the tree of commit a13cabd); closing run 1 after the tree (flow 0a6bb2b; 17 with the lead target of flow ebc94da), 2 at global route (flow 1bf203b); one tree for gates and registers: 9 after the tree (probe of the tree stage, commit 739ad32) and 9 at global route (flow 739ad32), where `u_slice_3.u_subbank_2` is clocked 12.9 ps after its registers at FF | runs/first-full-pass.rst, runs/second-full-pass.rst, runs/closing-cts.rst, runs/closing-timing-probes.rst |
 | shift mode at 100 MHz | met | routed, signoff: setup met at SS, TT and FF; hold as in functional mode; SCAN PASS through all sixteen chains of the final netlist | runs/first-full-pass.rst |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
@@ -165,13 +166,18 @@ and the plan's Size section says where the rest lies.
   chain end on a synchronizer), port buffers, the scan enable's slew, the router's patches, static IR drop (M8
   straps, estimate 1.98% on VDD and 1.76% on VSS) and clock slew (long clock nets split) have not been routed and
   signed off yet.
-- The global route stage at commit 739ad32 (one tree, no nested route sessions) is being built; its probe on the two-tree database of flow 7dd6dcb had passed the hold repair that the earlier runs stopped around (runs/closing-timing-probes.rst).
+- The closing run's global route at commit 739ad32 (one tree, no nested route sessions) completed at -15.5 ps of
+  setup (TNS -288 ps), hold +3.3 ps, no overflow, `clk` port registers 18.7 ps off their mean at SS and FF
+  (runs/closing-timing-probes.rst); it has not been routed in detail, extracted or signed off. `make flow` at this
+  commit is not yet shown to run through the route, ECO and final stages.
 - Routing converged on the closing run's floorplan (runs/closing-route-end.rst), but on flow 1bf203b's global route;
   the closing run's own route, its ECO round and signoff's routing, DRC and LVS checks on it are still to come. The
   route stage takes about three hours and 41 GB, so it cannot run beside the sign-off run (13 GB) on this machine,
   and the route and the sign-off run together take longer than one working session: the next session starts the
   route first, from the cached global-route database.
-- Setup: the routed and extracted block of flow 1bf203b reads -204.9 ps (TNS -90,733 ps) without the ECO round. The
+- Setup: -15.5 ps (TNS -288 ps) at the closing run's global route (flow 739ad32), on port input paths into
+  `u_merge_3`'s response registers; the routed and extracted block of flow 1bf203b reads -204.9 ps (TNS -90,733 ps)
+  without the ECO round, and the extracted slack lay 29.2 ps below the global route's on average there. The
   clock-path derate on a tree that parted at the port cost 76 ps after the tree stage (runs/closing-timing-probes.rst);
   the tree stage now builds one tree (-38.1 ps after the stage in its probe), but the clock gates' branches still
   come out late against the registers hung straight on the tree, and a trunk shared by each region's gates and
@@ -180,11 +186,13 @@ and the plan's Size section says where the rest lies.
 - Hold: -26.6 ps at FF on the routed extraction, on a scan input between two gated branches 92 ps apart at FF; the
   trim balances the tree at SS only. 4,362 scan-input and 2,647 other hold buffers after the tree stage with one
   tree.
-- SRAM clock leads: 79.2 to 113.8 ps at SS after the tree stage with one tree, with 9 hold buffers on SRAM inputs
-  against none for review finding R10; on the routed block of flow 1bf203b 25.7 to 121.7 ps. The leads are not yet
+- SRAM clock leads: 79.2 to 113.8 ps at SS after the tree stage with one tree and 42.9 to 116.4 ps at global route
+  (flow 739ad32, `u_slice_3.u_subbank_2` -12.9 ps at FF), with 9 hold buffers on SRAM inputs at both, against none
+  for review finding R10; on the routed block of flow 1bf203b 25.7 to 121.7 ps. The leads are not yet
   held inside the plan's band (30 to 100 ps at SS, 25 to 80 ps at FF) at every stage, and the clock leaf nets route
   on M2 and M3 while the tree's estimate takes M5.
-- Electrical: 522 slew or capacitance misses on the routed extraction of flow 1bf203b before the ECO round; the
+- Electrical: 4 slew or capacitance misses at the closing run's global route (flow 739ad32) and 522 on the routed
+  extraction of flow 1bf203b before the ECO round; the
   re-hang leaves one leaf buffer input at 618.9 ps of slew on two-tree builds.
 - Static IR drop: VDD 4.82% and VSS 5.55% against 3% signed off on the first full pass's grid; the new grid rests on
   the own estimate until `signoff run --only ir` runs on a routed block.
