@@ -4,8 +4,8 @@ Closing run, detailed route to its end
 The global-route database of flow 1bf203b (RTL 8b9771c; setup -193.6 ps at global route, no overflow,
 :doc:`closing-cts`), the one whose first pass :doc:`closing-route-first-pass` mapped, was routed in detail to the
 router's own end: ``flow/route.tcl`` of commit cacfa77 (the route stage's script, unchanged since 1bf203b) with
-``ROUTE_END_ITER`` empty, on 8 threads, alone on the machine but for probes of 3 to 5 GB, in a folder of its own
-under /var/cache (the stage's stamp would have rebuilt the tree stage first, whose inputs had changed since).
+``ROUTE_END_ITER`` empty, on 8 threads, alone on the machine but for probes of 3 to 5 GB, in a scratch folder of its
+own outside the build folder (the stage's stamp would have rebuilt the tree stage first, whose inputs had changed since).
 
 Passes
 ------
