@@ -27,9 +27,12 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 # flow settings
 CLOCK_PERIOD_PS := 1000
 PLACE_DENSITY := 0.45
-CTS_SETUP_MARGIN_PS := 20
+# Setup margins of the tree and global route stages, from the margin table of the closing run (flow 739ad32
+# to global route, runs/closing-routed.rst): the tree stage's 200 worst endpoints lost 40.2 ps on average
+# at global route, and global route's 42.9 ps at extraction.
+CTS_SETUP_MARGIN_PS := 40
 CTS_HOLD_MARGIN_PS := 10
-GRT_SETUP_MARGIN_PS := 0
+GRT_SETUP_MARGIN_PS := 40
 GRT_HOLD_MARGIN_PS := 5
 CTS_SETTINGS := $(CTS_SETUP_MARGIN_PS) $(CTS_HOLD_MARGIN_PS)
 GRT_SETTINGS := $(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS)

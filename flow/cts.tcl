@@ -53,6 +53,17 @@ read_checked_sdc $::env(SDC_DIR)/func.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# clock gates sized for the wire to their branch buffer (flow/trim.tcl), ahead of the re-hang and the trim,
+# which then judge the gates' branches with their new delays
+# The bound of 40 ps at the slow corner on placement parasitics leaves room under the clock slew limit of
+# 60 ps at the typical corner for a routed clock wire above its estimate (14% in resistance on the closing
+# run). On the closing run's tree it sized 102 gates, the largest to ICGx6p67DC, and every one came under
+# the bound (probe in runs/closing-cts-gates.rst).
+puts "clock gates sized: [size_clock_gates 40.0]"
+detailed_placement -max_displacement {30 90}
+estimate_parasitics -placement
+puts "clock gate split: [split_slow_clock_nets 75.0 40.0 12 [lindex $clock_buffers 1] gate_split gates] buffers"
+
 # late leaves and gates of the ungated tree, hung on earlier nets before the trim (flow/rehang.tcl)
 puts "clock rehang clk: [rehang_late_leaves clk 0.85 30.0 [lindex $clock_buffers end]] leaves and gates"
 detailed_placement -max_displacement {30 90}

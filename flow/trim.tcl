@@ -206,13 +206,20 @@ proc trim_clock {clock_name fraction tolerance port_registers cell fanout span} 
 # Clock nets whose slowest register clock pin exceeds `bound` ps at the slow corner get a buffer for
 # each group of their register loads, at most `fanout` pins within `span` um, at the group's
 # centroid. The tree builder leaves a few long nets behind: gated leaves of small gates whose sinks
-# lie far apart, and a register hung on an upper tree net 190 um from its branch.
-proc split_slow_clock_nets {bound span fanout cell tag} {
+# lie far apart, and a register hung on an upper tree net 190 um from its branch. With KIND gates, the
+# pins judged are the clock gates' clock inputs, which all_registers leaves out (a clock gate is no
+# edge-triggered register): the larger gates that size_clock_gates picks load their input nets more.
+proc split_slow_clock_nets {bound span fanout cell tag {kind registers}} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set total 0
   for {set pass 0} {$pass < 2} {incr pass} {
     set nets {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {$kind eq "gates"} {
+      set judged [lmap gate [get_cells -quiet -filter "ref_name =~ ICG*" *] { get_pins [get_full_name $gate]/CLK }]
+    } else {
+      set judged [all_registers -edge_triggered -clock_pins]
+    }
+    foreach pin $judged {
       if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew <= $bound} continue
@@ -234,11 +241,51 @@ proc split_slow_clock_nets {bound span fanout cell tag} {
         incr added [llength [insert_chain [lmap item $part { lindex $item 0 }] 1 $cell $tag]]
       }
     }
-    puts [format "clock split pass %d: %d nets over %.1f ps, %d buffers" $pass [dict size $nets] $bound $added]
+    puts [format "clock split %s pass %d: %d nets over %.1f ps, %d buffers" $kind $pass [dict size $nets] $bound $added]
     incr total $added
     if {!$added} break
     detailed_placement -max_displacement {30 90}
     estimate_parasitics -placement
   }
   return $total
+}
+
+# Clock gates sized for the wire that they drive
+# Synthesis maps every clock gate to ICGx1 of the regular vt, and the tree builder puts the gate's branch
+# buffer by its registers, so a gate placed by its enable logic drives that buffer over a long wire. On the
+# closing run's tree (flow 739ad32) 102 of the 300 gates had more than 40 ps of slew at their output at the
+# slow corner on placement parasitics, 39 over 200 ps, and the split above takes register loads only. A gate
+# whose output slew exceeds BOUND ps at the slow corner takes the smallest clock gate of the clock buffers'
+# vt that brings it under BOUND, or the largest if none does. The flow keeps clock gates out of the
+# resizer's reach (they are on the don't-use list), so they are sized here alone.
+proc size_clock_gates {bound} {
+  set vt [first_vt_tag]
+  set candidates {}
+  foreach cell [get_lib_cells */ICG*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {[lsearch -exact -index 0 $candidates $name] >= 0} continue
+    lappend candidates [list $name [[[ord::get_db] findMaster $name] getArea]]
+  }
+  set candidates [lmap item [lsort -integer -index 1 $candidates] { lindex $item 0 }]
+  if {![llength $candidates]} {
+    error "size_clock_gates: no clock gate of vt $vt"
+  }
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set pin [get_pins $name/GCLK]
+    set before [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$before <= $bound} continue
+    set old [[$inst getMaster] getName]
+    set slew $before
+    foreach candidate $candidates {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$candidate] 0]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $bound} break
+    }
+    puts [format "clock gate %s: %s -> %s, output slew %.1f -> %.1f ps" $name $old $candidate $before $slew]
+    incr sized
+  }
+  return $sized
 }

@@ -533,3 +533,12 @@ area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows u
      - 0
      - not run
      - 44,324
+   * - :doc:`closing-cts-gates`, probe: clock gates sized and their input nets split on the closing run's tree
+     - 8b9771c
+     - clock tree (probe)
+     - -63.3
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
