@@ -19,7 +19,8 @@ THREADS := 4
 ROUTE_THREADS := 8
 # Last detailed-route pass (0 is the first); empty runs the router to its own end.
 ROUTE_END_ITER :=
-# The ECO round: setup and hold repair on extracted parasitics and a detailed route of the changed nets.
+# The ECO rounds (stages eco and eco2): setup and hold repair on extracted parasitics and a detailed route of
+# the changed nets; with 0 both pass the routed database on unchanged.
 ECO_ROUND := 1
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -106,7 +107,8 @@ $(eval $(call stage,cts,$(BUILD)/detail.odb,$(CTS_SETTINGS),flow/repair.tcl flow
 $(eval $(call stage,grt,$(BUILD)/cts.odb,$(GRT_SETTINGS),flow/repair.tcl flow/reports.tcl flow/outline.tcl flow/sram_branch.tcl))
 $(eval $(call stage,route,$(BUILD)/grt.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
 $(eval $(call stage,eco,$(BUILD)/route.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_ROUND),flow/repair.tcl flow/reports.tcl flow/extract.tcl))
-$(eval $(call stage,final,$(BUILD)/eco.odb,,flow/reports.tcl flow/repair.tcl))
+$(eval $(call stage,eco2,$(BUILD)/eco.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_ROUND),flow/eco.tcl flow/repair.tcl flow/reports.tcl flow/extract.tcl))
+$(eval $(call stage,final,$(BUILD)/eco2.odb,,flow/reports.tcl flow/repair.tcl))
 
 # GDS of the final database, streamed by KLayout with the platform's layer map
 # The technology file is written beside the DEF, because KLayout finds its LEF files relative to the DEF.

@@ -4,30 +4,36 @@ source $::env(FLOW_DIR)/reports.tcl
 set ::clock_tree_built 1
 # detailed routing runs on its own thread count (a setting of its stage)
 set_thread_count $::env(ROUTE_THREADS)
-load_design $build/route.odb
+# The round reads the database named by eco_input and writes the one named by eco_output: the first round
+# reads the route stage's, the second (flow/eco2.tcl) the first round's.
+if {![info exists eco_input]} {
+  set eco_input route
+  set eco_output eco
+}
+load_design $build/$eco_input.odb
 set block [ord::get_db_block]
 
 # extracted parasitics, the same for both corners because the platform has one rule set
-set ::env(ODB) $build/route.odb
-set ::env(SPEF) $build/route.spef
-exec openroad -no_init -exit -threads $::env(ROUTE_THREADS) $::env(FLOW_DIR)/extract.tcl > $build/route_extract.log 2>@1
+set ::env(ODB) $build/$eco_input.odb
+set ::env(SPEF) $build/$eco_input.spef
+exec openroad -no_init -exit -threads $::env(ROUTE_THREADS) $::env(FLOW_DIR)/extract.tcl > $build/${eco_input}_extract.log 2>@1
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/$eco_input.spef
 }
 
 # timing before the round
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-report_endpoint_slacks $build/route_endpoints.txt 2000
-report_port_registers $build/route_clock.rpt
-report_sram_branches $build/route_sram_branch.rpt
-report_electrical $build/route_electrical.rpt
+report_endpoint_slacks $build/${eco_input}_endpoints.txt 2000
+report_port_registers $build/${eco_input}_clock.rpt
+report_sram_branches $build/${eco_input}_sram_branch.rpt
+report_electrical $build/${eco_input}_electrical.rpt
 
 # With ECO_ROUND at 0 the routed database passes on unchanged, after the reports above.
 if {!$::env(ECO_ROUND)} {
   puts "ECO round left out (ECO_ROUND is 0)"
-  write_db $build/eco.odb
+  write_db $build/$eco_output.odb
   exit
 }
 
@@ -74,7 +80,7 @@ global_route -start_incremental
 # which a routed database read from disk does not have (RSZ-0074 in a probe).
 repair_design_with_scan_enable
 repair_setup_and_hold 0 0 "" 20
-report_electrical $build/eco_electrical.rpt
+report_electrical $build/${eco_output}_repaired_electrical.rpt
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -119,14 +125,14 @@ global_route -end_incremental
 # Detailed routing of the round, up to the pass that ROUTE_END_ITER names. The router can stop on a pin without an access point (DRT-1231) on
 # a net that the round did not touch; that net's wires are then destroyed as well and the route is
 # run again, at most three times.
-proc route_round {build} {
+proc route_round {build name} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
     set passes {}
     if {$::env(ROUTE_END_ITER) ne ""} {
       set passes [list -droute_end_iter $::env(ROUTE_END_ITER)]
     }
-    set failed [catch {detailed_route {*}$passes -output_drc $build/eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route {*}$passes -output_drc $build/${name}_drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return
@@ -155,7 +161,7 @@ proc route_round {build} {
   error "ECO detailed route failed three times"
 }
 if {[dict size $changed]} {
-  route_round $build
+  route_round $build $eco_output
 }
 # The placer fills each gap with fillers of its neighbours' threshold voltage, so every group needs its
 # own (DPL-0050 "No fillers found for RVTN" with the first group's alone).
@@ -168,4 +174,4 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-write_db $build/eco.odb
+write_db $build/$eco_output.odb

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/repair.tcl
 set ::clock_tree_built 1
-load_design $build/eco.odb
+load_design $build/eco2.odb
 set block [ord::get_db_block]
 
 # checks of the routed block
