@@ -11,7 +11,7 @@ ODB ?= build/flow/final.odb
 SCAN_DIR ?= build/scan
 SCAN_THREADS := 4
 SCAN_TIMEOUT_S := 120
-CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
+CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/icg_sizes.v tb/models/fakeram_256x128.v
 SCAN_BENCH := tb/scan/lpm_scan_tb.sv
 
 export FLOW_HOME SCAN_DIR
