@@ -5,35 +5,35 @@ The ``lpm`` block is delivered as a hard macro with its GDS, LEF, Liberty views,
 ``make views`` from this repository. The chip carries two instances, one per half of its eight pipelines. This
 document lists what the chip must provide and what it must know to use the block.
 
-The block is not signed off. The figures below come from the run records named with them. Most are from the first
-full pass (RTL of commit 21345dd, flow of commit 2a906c8, runs/first-full-pass.rst) and the views built from it
-(runs/views-first.rst). That flow is older than the current one, which has 16 um SRAM channels, M8 straps every
-7.2 um, a reworked clock tree and scan restitch, scan output buffers, the router's patches kept through extraction,
-and the table read register of RTL commit 8b9771c. No routed build of the current flow exists yet, so every figure
-of the first full pass stands until one is made.
+The block is not signed off. The figures below come from the run records named with them. Outline, pins, grid
+and scan are those of the closing run's floorplan (RTL of commit 8b9771c), which every closing build shares from
+synthesis to detailed placement: the first closing build (stages to global route by the flow of commit 739ad32,
+route, ECO and final stages by the flow of commit 1fde3e8, runs/closing-routed.rst) was routed, signed off whole
+(SIGNOFF OPEN) and its views built and read back. Figures of the first full pass (RTL of commit 21345dd, flow of
+commit 2a906c8, runs/first-full-pass.rst) are named as such where no closing build has measured them.
 
 Outline and keep-out
 --------------------
 
 The block is an L. Its bounding box is 1.4 to 1, and the notch at the north-east corner is 40% of the box's width
 and half its height, with its west edge on the site grid (0.054 um) and its south edge on a pair of rows (0.54 um)
-(``flow/outline.tcl``). The first full pass had a die of 374.22 by 267.3 um (100,029 um2, runs/signoff.csv), so its
-notch spans x 224.53 to 374.22 um and y 133.38 to 267.3 um. The outline follows from the synthesized cell area at
-53% utilization, so the die of the current RTL is not measured yet. The specification holds the die to 100,100 um2.
+(``flow/outline.tcl``). The closing run's die is 373.464 by 266.76 um (99,625 um2 in sign-off's goals, against the
+specification's 100,100 um2), and its notch spans x 224.078 to 373.464 um and y 133.38 to 266.76 um
+(runs/closing-routed.rst). The outline follows from the synthesized cell area at 53% utilization.
 
 The notch belongs to the neighbouring packet-modification block. No row, cell, pin, wire or power strap of ``lpm``
 lies inside it, on any layer. The abstract obstructs M1 to M9 over the whole L, so chip wiring must not cross the
-block. On the first full pass the floorplan check found nothing inside the notch on the routed database
-(runs/first-full-pass.rst), and ``make views-check`` found no shape of the abstract there (runs/views-first.rst).
+block. On the first closing build the floorplan check found nothing inside the notch on the routed database, and
+``make views-check`` found no shape of the abstract there (runs/closing-routed.rst).
 
 Pins
 ----
 
-The block has 865 signal pins, placed by ``flow/pins.tcl`` two tracks apart and at least 1 um from each corner. On
-the first full pass 346 stood on M4 at the west edge and 519 on M5 at the south and north edges
-(runs/views-first.rst). ``VDD`` and ``VSS`` are the M9 straps of the power grid. Each port group may use the region
-of its edge below, given as a share of the edge and in microns on the first full pass's die. The placed spans are
-those of that pass's abstract (runs/views-first.rst).
+The block has 865 signal pins, placed by ``flow/pins.tcl`` two tracks apart and at least 1 um from each corner: 346
+on M4 at the west edge and 519 on M5 at the south and north edges. ``VDD`` and ``VSS`` are the M9 straps of the
+power grid. Each port group may use the region of its edge below, given as a share of the edge and in microns on
+the closing run's die. The placed spans are the pin centres in the abstract of the first closing build
+(runs/closing-routed.rst).
 
 .. list-table::
    :header-rows: 1
@@ -43,43 +43,43 @@ those of that pass's abstract (runs/views-first.rst).
      - layer
      - count
      - region
-     - placed, first full pass
+     - placed
    * - ``p0_*``
      - west
      - M4
      - 173
-     - 45% to 80% of the height (y 120.3 to 213.8 um)
-     - y 120.4 to 137.0 um
+     - 45% to 80% of the height (y 120.0 to 213.4 um)
+     - y 120.1 to 136.6 um
    * - ``p1_*``
      - west
      - M4
      - 173
-     - 10% to 45% of the height (y 26.7 to 120.3 um)
-     - y 103.7 to 120.3 um
+     - 10% to 45% of the height (y 26.7 to 120.0 um)
+     - y 103.5 to 120.0 um
    * - ``p2_*``
      - south
      - M5
      - 173
      - 5% to 44.5% of the width (x 18.7 to 166.2 um)
-     - x 151.8 to 168.4 um
+     - x 149.6 to 166.1 um
    * - ``p3_*``
      - south
      - M5
      - 173
      - 45.5% to 85% of the width (x 169.9 to 317.4 um)
-     - x 171.0 to 187.6 um
+     - x 172.6 to 189.1 um
    * - ``clk``
      - south
      - M5
      - 1
      - 44.5% to 45.5% of the width, between ports 2 and 3
-     - x 166.2 um (build of commit ebc94da, not the first full pass)
+     - x 166.2 um
    * - ``ring_*``, ``rst_n``, ``scan_*``
      - north
      - M5
      - 172
      - from 1 um east of the west corner to 1 um short of the north SRAM row
-     - x 25.0 to 41.5 um
+     - x 8.7 to 25.1 um
    * - ``VDD``, ``VSS``
      - top
      - M9
@@ -90,10 +90,9 @@ those of that pass's abstract (runs/views-first.rst).
 Each lookup port has 138 request pins (key, tag, valid, ready) and 35 response pins. The north group holds the 138
 ring pins with ``ring_clk`` and ``ring_rst_n``, then ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``. The core
 clock enters on the south edge between ports 2 and 3, below the root of the block's clock tree, which stands at the
-centre of the registers (about 45 um north of the pin). The build of commit ebc94da placed ``p2_*`` at x 149.6 to
-166.1 um and ``p3_*`` at x 172.6 to 189.1 um. The placer packs each pair of lookup ports against the boundary between their two regions, near the middle of the
-edge. With 16 um channels the north SRAM row of the current flow begins about 26.6 um from the west edge on a die of
-the first pass's size, so the north pins must fit into about 25 um. No build of the current flow has placed them yet.
+centre of the registers (about 45 um north of the pin). The placer packs each pair of lookup ports against the
+boundary between their two regions, near the middle of the edge. With 16 um channels the north SRAM row begins about
+26.6 um from the west edge, so the north pins fill the 25 um west of it.
 
 Clocks
 ------
@@ -121,7 +120,9 @@ The insertion delay of each clock is given as its mean arrival over the register
 left out, each register taken midway between its early and late arrival with the constraints' 5% derates. The timing
 models state the arrival from the clock pin with no driver in front of it, and the chip adds its own arrival at the
 pin. The block's own constraints put a BUFx2 in front of every input, the clock pins included, so in the flow and in
-sign-off the mean arrival, and the port budgets counted from it, include that driver. On the first full pass:
+sign-off the mean arrival, and the port budgets counted from it, include that driver. On the closing run
+(runs/closing-sized.rst), with the arrivals from the pin as the models state them and those with the driver as the
+project's clock check reads them on the final database:
 
 .. list-table::
    :header-rows: 1
@@ -131,43 +132,40 @@ sign-off the mean arrival, and the port budgets counted from it, include that dr
      - with BUFx2 at the pin
      - port registers, worst off the mean
    * - ``clk``, SS
-     - 604.2 ps
-     - 642.4 ps
-     - 34.7 ps
+     - 549.0 ps
+     - 615.1 ps
+     - 35.9 ps
    * - ``clk``, TT
-     - 457.6 ps
+     - 418.4 ps
      - not measured
-     - 33.3 ps
+     - 25.6 ps
    * - ``clk``, FF
-     - 373.0 ps
-     - 388.6 ps
-     - 31.8 ps
+     - 343.1 ps
+     - 368.5 ps
+     - 27.6 ps
    * - ``ring_clk``, SS
-     - 137.0 ps
-     - 194.9 ps
-     - 8.6 ps
+     - 134.6 ps
+     - 170.2 ps
+     - 2.5 ps
    * - ``ring_clk``, TT
-     - 102.5 ps
+     - 99.3 ps
      - not measured
      - not measured
    * - ``ring_clk``, FF
-     - 83.1 ps
-     - 106.6 ps
-     - 4.7 ps
+     - 79.0 ps
+     - 93.6 ps
+     - 1.3 ps
 
-The models' figures and the SS arrival with the driver are in runs/views-first.rst. The FF arrival with the driver
-and the port registers' spread are in runs/first-pass-clocks.rst, and the TT spread in runs/first-full-pass.rst.
-Sign-off allows the port registers 5% of the period (50 ps for ``clk``) off the mean. The project's own aim is
-30 ps, which ``clk`` misses at SS and FF. The current flow's clock tree splits long clock nets and keeps trim chains
-short, and its arrivals after routing are not measured.
+The TT spread is sign-off's clocks check. Sign-off allows the port registers 5% of the period (50 ps for ``clk``)
+off the mean. The project's own aim is 30 ps, which ``clk`` misses at SS.
 
 Port budgets
 ------------
 
 Every port budget counts from the mean clock arrival at the block's registers (the Clocks section), at each corner.
 The chip clocks the neighbouring registers at that arrival, which is the chip's own arrival at the block's clock pin
-plus the arrival from the pin that each timing model states in its comment (for example ``clk 604.2 ps`` at SS on
-the first full pass). Every minimum delay is 0 ps. Neighbouring blocks drive each input with BUFx2_ASAP7_75t_R and
+plus the arrival from the pin that each timing model states in its comment (for example ``clk 549.0 ps`` at SS on
+the closing run). Every minimum delay is 0 ps. Neighbouring blocks drive each input with BUFx2_ASAP7_75t_R and
 load each output with 4 fF.
 
 .. list-table::
@@ -205,9 +203,8 @@ load each output with 4 fF.
 These are the budgets of mode ``func``. In mode ``shift`` both clocks run at 100 MHz, ``scan_en`` is high, and every
 lookup and scan port has 2.5 ns on each side.
 
-On the first full pass the models met every budget. The least setup margin at SS was 63.4 ps
-(``p3_rsp_next_hop[7]``) and the least hold margin at FF 6.8 ps (``ring_in_data[19]``). Both are estimates
-(runs/views-first.rst).
+On the closing run the models met every budget. The least setup margin at SS is 111.6 ps (``p3_rsp_ready``) and
+the least hold margin at FF 7.0 ps (``ring_in_data[21]``). Both are estimates (runs/closing-sized.rst).
 
 Resets
 ------
@@ -232,25 +229,25 @@ Scan
 The block has sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk``
 flip-flops and chain 15 the ``ring_clk`` flip-flops, so no chain crosses a clock domain. On RTL commit eb90df4 the
 chains held 956 flip-flops each (chains 0 to 13), 952 (chain 14) and 154 (chain 15), 14,490 in all
-(runs/scan-ends.rst). The first full pass had the same 14,490 scan flip-flops (runs/first-full-pass.rst). RTL commit
-8b9771c adds 154 flip-flops, and the chain lengths of the current build are not measured.
+(runs/scan-ends.rst). On RTL commit 8b9771c the closing run's sixteen chains hold 14,632 scan flip-flops, and no
+scan flip-flop is left off a chain (floorplan check, runs/closing-routed.rst).
 
 The scan flip-flop SDFHx1 has only an inverted output, so every chain inverts at each stage. The netlist gives each
 chain's order and parity. The four flip-flops of the reset synchronizers use DFFASRHQNx1, which has no scan twin,
-and stay off the chains. In the current flow no chain ends on a synchronizer's first stage. On the first full pass
-chain 1 ended on one, which sign-off's crossings check failed, and the scan shift simulation of the final netlist
-passed through all sixteen chains (runs/first-full-pass.rst).
+and stay off the chains. No chain ends on a synchronizer's first stage: sign-off's crossings check passes on the
+first closing build, where the first full pass had chain 1 ending on one. The scan shift simulation of the final
+netlist passed through all sixteen chains on both (runs/closing-routed.rst, runs/first-full-pass.rst).
 
 ``scan_en`` drives the scan enable of every scan flip-flop and the test enable of every clock gate, through a buffer
 tree of its own. It must be held low in mode ``func`` and high in mode ``shift``. Both modes hold it by case
 analysis, so no path from ``scan_en`` is timed and the models have no arc for it. The chip must therefore switch
 ``scan_en`` with the clocks stopped, or leave the tree's delay to settle before the next edge. That delay is not
 measured. On the first full pass the tree reached a slew of 1.302 ns against the 0.32 ns limit, and the scan outputs
-had no port buffers (runs/first-full-pass.rst). The current flow repairs the tree and buffers every scan output, not
-yet routed.
+had no port buffers (runs/first-full-pass.rst). The current flow repairs the tree and buffers every scan output, and
+sign-off's port-buffer items pass on both closing builds.
 
-In mode ``shift`` on the first full pass sign-off met setup at every corner, and hold missed on one scan input by
-2.9 ps at SS and 4.6 ps at TT, as in mode ``func`` (runs/first-full-pass.rst).
+In mode ``shift`` on the closing run sign-off met setup at every corner, and hold missed by 0.256 ps at FF on five
+endpoints, the same as in mode ``func`` (runs/closing-sized.rst).
 
 Power
 -----
@@ -338,11 +335,16 @@ leave it to the block.
      - 1.67%
      - 1.43%
      - estimate (runs/ir-grid.rst)
+   * - M8 every 7.2 um, closing run's final database
+     - 1.57%
+     - 1.73%
+     - sign-off (runs/closing-sized.rst)
 
-The sign-off figures fail the limit at slice 3's SRAM clock buffer under the notch (308.1, 133.1 um). The estimates
-are OpenROAD's ``analyze_power_grid`` with sign-off's feed points and instance powers, and reproduce the sign-off
-figures on the old grid. Sign-off's IR check has not run on the current grid. The power behind these figures is
-109.6 mW at TT on the bench's workload, of which 96.6 mW is in the twenty SRAMs (runs/first-full-pass.rst).
+The first full pass's sign-off figures fail the limit at slice 3's SRAM clock buffer under the notch (308.1, 133.1
+um). On the current grid sign-off's IR check passes on the closing run, with the worst ``VDD`` drop (11.0 mV) at
+``u_slice_3.u_subbank_3`` and the worst ``VSS`` drop (12.1 mV) at a clock buffer on the south edge. The estimates are
+OpenROAD's ``analyze_power_grid`` with sign-off's feed points and instance powers. The power behind the closing
+run's figures is 116.2 mW at TT on the bench's workload, most of it in the twenty SRAMs (runs/closing-sized.rst).
 
 Views
 -----
@@ -401,8 +403,9 @@ counts the scan inputs there as unconstrained with the flow's own constraints on
 ``make views-fault`` plants one fault for each check (a pin moved off its edge, a setup arc 1 ns over its budget at
 SS, a net left out of the SPEF) and passes only when each check fails on its fault alone.
 
-The only views built so far are those of the first full pass (runs/views-first.rst). Its database is not signed
-off, so those views prove the targets and the checks and are not meant for integration.
+The latest views are those of the closing run (``make views`` and ``make views-check`` on its final database,
+runs/closing-sized.rst), and before them those of the first closing build and of the first full pass. No database
+is signed off, so the views prove the targets and the checks and are not meant for integration.
 
 Capacity of the bucket tables
 -----------------------------
@@ -430,9 +433,8 @@ These figures rest on estimates, and the runs that gave them say so:
   cells by 10% early and late, against 5% for the other cells, so its 218 ps access is timed as 240 ps at the late
   end. Every timing figure of a path through an SRAM, and every timing model, is an estimate.
 - Power takes its activity from the whole of the bench's workload run (``+test=workload``) at TT. Each SRAM counts
-  2.8 mW from its Liberty view and the specification's estimate of 2 mW, so the block's 109.6 mW is an estimate.
-- The IR drop of the current grid is OpenROAD's estimate, not sign-off's (runs/ir-grid.rst), and it rests on that
-  power and on the first full pass's netlist.
+  2.8 mW from its Liberty view and the specification's estimate of 2 mW, so the block's 116.2 mW is an estimate.
+- The IR drop rests on that power.
 - The platform's extraction rules hold one corner, so the SPEF of every corner is that extraction.
 - The models hold no on-chip variation derate, and their output hold margins at FF are optimistic
   (runs/views-first.rst).

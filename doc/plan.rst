@@ -363,7 +363,14 @@ The tree builder makes one tree of the clock gates and the registers on ``clk``.
 as macros and build them a tree of their own, with the registers on ``clk`` in a second tree behind a chain of delay
 buffers, the two parting at the port; no path between a gated and an ungated register would then share any clock
 path, and the specification's 5% derate, early and late, would fall on all of each side's insertion delay (76 ps of
-the worst slack on the closing run's tree). The tree builder balances the gated branches against the free registers
+the worst slack on the closing run's tree). Synthesis maps every clock gate to ICGx1 of the regular vt, the resizer may not touch clock gates, and the tree
+builder puts each gate's branch buffer by the gate's registers, so a gate placed by its enable logic drives that
+buffer over a long wire: on the closing run's tree 102 of the 300 gates had more than 40 ps of slew at their output
+at SS, 39 more than 200 ps (runs/closing-cts-gates.rst). Right after the tree is built, each gate over 40 ps takes
+the smallest clock gate of the clock buffers' vt (LVT) that brings it under 40 ps, up to ICGx8DC; the bound leaves
+room under the clock slew limit of 60 ps at TT for a routed clock wire above its estimate. The larger gates load
+their input nets more, so the split of long clock nets then runs on the gates' clock inputs, at its bound of
+75 ps at SS. The tree builder balances the gated branches against the free registers
 coarsely, so the flow trims the tree after it is built. Registers that arrive more than 15 ps before the 85th percentile of their clock's arrivals at SS, and
 port registers that arrive at all before it, get chains of BUFx4 between their leaf net and their clock pins, at
 most 12 pins a chain. Port budgets count from the mean arrival, so the port registers are held to the same target
@@ -406,6 +413,34 @@ with at most 24 loads a buffer. In mode ``shift`` both clocks run at 100 MHz wit
 Synthesis leaves out the gate families AO221, AO222, AO32, OA222 and OA33 in every drive and vt. In the first pass of
 detailed routing each of their cells left 0.96 to 1.95 violations at its pins, against 0.51 or fewer for any other
 cell, and without them the netlist of commit eb90df4 has 89,796 cells in place of 87,716, 0.6% more area.
+
+Parasitic estimates, stage margins and ECO rounds
+-------------------------------------------------
+
+Before routing, the flow estimates wires from the RC table ``flow/tech/rc_table.tcl``, which ``flow/correlate.py``
+wrote from the extraction of the first full pass (runs/rc-table.rst): per-layer R and C for the global route's
+estimate and one R and C per um for the placement estimate of signal nets. The tree stage estimates clock wires
+on M5. On the closing run the table lay 8 to 14% off in C on M2, M3, M4 and M7, and a routed clock wire had
+21.7 ohm/um and 0.183 fF/um against the 18.6 ohm/um and 0.166 fF/um of M5. A table fitted on the closing run, with
+the clock wire's own values, brought the tree's estimate nearer global route (13.7 ps of worst slack lost in place of 54.2 ps
+before repair), but in that build the SRAM clock branches' re-pick at global route put leads of up to 155.6
+ps, and the table is not in the flow (runs/closing-routed.rst).
+
+Each stage repairs setup to a margin that covers the setup that its 200 worst endpoints lose, on average, at the
+start of the next stage, as ``flow/margins.py`` measures it, rounded to the nearest 5 ps. On the closing run the
+tree's endpoints lost 40.2 ps at global route and the global route's 42.9 ps at extraction, so both stages repair
+to 40 ps. On the closing run built with them the losses were 25.2 and 33.6 ps, each within its margin
+(runs/closing-sized.rst), while single paths lost up to 98 ps between global route and extraction. Placement repairs to no margin: what it loses at the tree is the tree's own skew and derates on a clock
+that was ideal, which the tree stage repairs. Hold margins are 10 ps after the tree and 5 ps at global route.
+
+After the detailed route, two ECO rounds each extract the routed block, repair slew, capacitance, setup and hold
+on the extraction, legalize the new and resized cells with every other cell held in place, and route their nets
+again. On a routed block read from disk the resizer judges the nets that it changes without their wires, so one
+round read -68.8 ps after its repairs and -127.1 ps once they were routed; the second round judges the first
+round's changes on their extraction. On the closing run the rounds mended hold (-46.1 to -0.3 ps) and most slew
+and capacitance misses (439 to 73), but not setup: each round's repairs read about -115 ps and a TNS near
+-1,100 ps, and its extraction -131.6 and then -119.9 ps, with TNS of -10,153 and -6,273 ps
+(runs/closing-sized.rst). Setup must therefore be met before the route; the rounds serve hold and slew.
 
 Floorplan
 ---------

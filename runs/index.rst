@@ -542,3 +542,12 @@ area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows u
      - not run
      - not run
      - not recorded
+   * - :doc:`closing-sized`, the closing run: clock gates sized, margins 40 ps, two ECO rounds (flow 56b56fa)
+     - 8b9771c
+     - final, whole sign-off run
+     - -119.9
+     - -6,273
+     - -0.3
+     - 0
+     - route 0 violations in seven passes; second ECO round 0
+     - 43,924

@@ -7,29 +7,30 @@ CRC-32C into sixteen bucket SRAMs on four slices, and a presence filter per port
 flat block on ASAP7 with a 1.0 GHz core clock, a 100 MHz register ring and twenty fakeram_256x128 macros, built by the
 project's own Yosys and OpenROAD Tcl flow.
 
-![routed block, signal wires on M2 to M7](runs/closing-routed.png)
+![routed block, signal wires on M2 to M7](runs/closing-sized.png)
 
 The closing run's routed block, signal wires on M2 to M7 over the SRAM outlines, with the notch at the north-east
-kept free (runs/closing-routed.rst).
+kept free (runs/closing-sized.rst).
 
-**Not signed off.** The closing run (RTL 8b9771c; stages to global route by the flow of commit 739ad32, the
-route, ECO and final stages by the flow of commit 1fde3e8) has been built by `make flow` from synthesis to a
-routed, filled database and its GDS. The detailed route converged to zero violations in 1 h 17 min on 8 threads,
-and the ECO round repaired on the extraction and routed its changes to zero violations again. `signoff run
-signoff/lpm.toml --record` ran whole on that final database in 40 minutes at 11 jobs (runs/closing-routed.rst,
-runs/signoff.csv):
+**Not signed off.** The closing run (RTL 8b9771c; the tree, global route, route and first ECO stages by the flow
+of commit cf1dd71, the second ECO round and the final stage by the flow of commit 56b56fa, on the floorplan and
+placement of the first closing build) has been built by `make flow` to a routed, filled database and its GDS. The
+detailed route converged to zero violations in 1 h 1 min on 8 threads, and the second ECO round routed its changes,
+and the 233 violations that the first round's route had left, to zero. `signoff run signoff/lpm.toml --record` ran
+whole on that final database in 41 minutes at 11 jobs (runs/closing-sized.rst, runs/signoff.csv):
 
     SIGNOFF OPEN lpm (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Routing (no rule violation, short or open), DRC (nothing beyond the classes that stock blocks break), LVS (no
-short or open), static IR drop (VDD 1.58%, VSS 1.97%), crossings, goals and every function, logic and other
+Routing, DRC, LVS, static IR drop (VDD 1.57%, VSS 1.73%), crossings, goals and every function, logic and other
 layout and timing check pass. Open, each under its row in signoff/pending with its figure and cause: setup
-(-127.05 ps at SS), hold (-14.8 ps at FF on scan inputs), electrical slew (80 pins over at SS) and clock slew
-(88.7 ps at TT against 60).
+(-119.89 ps at SS, 247 endpoints), hold (-0.256 ps at FF, 5 endpoints), electrical slew (33 pins over at SS) and
+clock slew (79.4 ps at TT against 60).
 
-Figures in this file come from the run records named with them. The closing run's figures are from the flow of
-commit 1fde3e8 on the global route of flow 739ad32; the first full pass is flow 2a906c8 on RTL 21345dd; earlier
-closing-run stages are flows 13cb065 to 739ad32. All closing-run figures are on RTL 8b9771c.
+Figures in this file come from the run records named with them. The closing run's figures are from the flows of
+commits cf1dd71 and 56b56fa (runs/closing-sized.rst); the first closing build's from the flow of commit 1fde3e8 on
+the global route of flow 739ad32 (runs/closing-routed.rst); the first full pass is flow 2a906c8 on RTL 21345dd. All
+closing figures are on RTL 8b9771c. The records and documents were last brought up to date at the commit that
+lands them, after commit 424ddb3.
 
 ## RTL freeze
 
@@ -55,32 +56,31 @@ Changes after freeze:
 
 ## Targets and results
 
-Figures come from the runs named. The closing run (runs/closing-routed.rst) is the RTL of commit 8b9771c, built to
-global route by the flow of commit 739ad32 and routed, repaired and finished by the flow of commit 1fde3e8, and
-judged by a whole `signoff run`; its timing and power rest on the SRAM's typical-only model with a 10%
-derate, so they are estimates where a path touches an SRAM.
+Figures come from the runs named. The closing run (runs/closing-sized.rst) is the RTL of commit 8b9771c, built by
+the flows of commits cf1dd71 and 56b56fa and judged by a whole `signoff run`; its timing and power rest on the
+SRAM's typical-only model with a 10% derate, so they are estimates where a path touches an SRAM.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | fail. Closing run, signoff: -127.05 ps, 883 of 32,326 endpoints, 32.65 ns in all (`table_request[140]_reg`, launched late through `u_regs.u_command_gate`, into slice 2's queue heads); extracted before the ECO round -164.9 ps; at global route -15.5 ps (flow 739ad32). First full pass, signoff: -59.3 ps | runs/closing-routed.rst, runs/closing-timing-probes.rst, runs/first-full-pass.rst |
-| hold at SS and FF | 8 ps uncertainty | fail. Closing run, signoff: -14.8 ps at FF (37 endpoints), -14.0 ps at TT, -14.8 ps at SS, on scan inputs in slice 3's queue 0; -109.0 ps before the ECO round behind a clock gate that the re-hang hung on a 230 um wire. First full pass: -8.6 ps at FF | runs/closing-routed.rst, runs/first-full-pass.rst |
-| registers on port paths | within 30 ps of the mean arrival | fail. Closing run: `clk` port registers 42.1 ps off the mean at SS (`u_merge_0.g_entry[11].entry_from_bin_reg`), 29.7 ps at TT, 27.5 ps at FF, by signoff's clocks check (its bar 50 ps, passed) and the own check (bar 30 ps, CLOCK FAIL); `ring_clk` 2.9 ps | runs/closing-routed.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | fail. Closing run: 9 hold buffers on SRAM inputs after the tree, at global route and at the final stage; SRAM leads 69.7 to 130.5 ps at SS on the final database against the plan's band of 30 to 100 ps | runs/closing-routed.rst, runs/closing-timing-probes.rst |
-| shift mode at 100 MHz | met | closing run, signoff: setup met at SS, TT and FF in mode shift; hold as in functional mode (-14.8 ps on scan inputs); SCAN PASS through all sixteen chains of the final netlist | runs/closing-routed.rst |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | fail. Closing run, signoff: -119.89 ps, 247 of 32,326 endpoints, 6.49 ns in all (`table_request[140]_reg` into slice 3's queue 1 heads, 117 ps of clock skew against it); extracted before the ECO rounds -129.7 ps; at global route -32.8 ps. First closing build: -127.05 ps, 883 endpoints, 32.65 ns | runs/closing-sized.rst, runs/closing-routed.rst |
+| hold at SS and FF | 8 ps uncertainty | fail. Closing run, signoff: -0.256 ps at FF (5 endpoints, 0.85 ps in all, `lane_probe[34]_reg` into slice 2's queue 0); -46.1 ps before the ECO rounds. First closing build: -14.8 ps | runs/closing-sized.rst, runs/closing-routed.rst |
+| registers on port paths | within 30 ps of the mean arrival | fail. Closing run: `clk` port registers 35.9 ps off the mean at SS (`u_merge_0.response_length[3]_reg`), 25.6 ps at TT, 27.6 ps at FF, by signoff's clocks check (its bar 50 ps, passed) and the own check (bar 30 ps, CLOCK FAIL); `ring_clk` 2.5 ps | runs/closing-sized.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | fail. Closing run: 0 hold buffers on SRAM inputs after the tree, 4 at global route and 4 on the final database; SRAM leads 44.2 to 139.8 ps at SS on the final database against the plan's band of 30 to 100 ps | runs/closing-sized.rst |
+| shift mode at 100 MHz | met | closing run, signoff: setup met at SS, TT and FF in mode shift; hold -0.256 ps at FF as in functional mode; SCAN PASS through all sixteen chains of the final netlist | runs/closing-sized.rst |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
-| starting utilization | 53% of the L | 53.2% of an L of 78,629 um2 in a 373.5 by 266.8 um die (99,625 um2, goal at most 100,100), closing run; 44.9% on the final database by signoff's placement figures (cells and SRAMs over the core) | runs/closing-routed.rst |
-| routability | detailed route converges | closing run: converged, 36,476 -> 0 violations in seven passes, 1 h 17 min on 8 threads, 38.3 GB; the ECO round's route 14,622 -> 0 in seven passes, 35 min; signoff's routing check passes (0 rule violations, shorts or opens) | runs/closing-routed.rst |
-| DRC and LVS | no class of error beyond a stock block's | closing run, signoff: DRC passes on 206 of 1,026 windows (162,390 markers in the 16 rules that stock blocks break too, not judged); LVS passes, 0 shorts and 0 opens of 111,890 nets (the kit has no LVS deck: wires traced to pins) | runs/closing-routed.rst |
-| SLVT share | at most 32% of cells | 11.9% (13,070 of 109,406 cells), closing run | runs/closing-routed.rst |
-| signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check and signoff's routing check), closing run | runs/closing-routed.rst |
-| static IR drop | at most 3% per rail | closing run, signoff: VDD 1.58% (11.1 mV at `u_slice_3.u_subbank_3`), VSS 1.97% (13.8 mV), feed points at the 50 um bump pitch; SRAM power is the specification's estimate, so the drop is an estimate | runs/closing-routed.rst |
-| slew | 0.32 ns | fail. Closing run, signoff: 80 pins over at SS (worst 438.5 ps behind a re-hung clock gate), 50 at TT, 112 at FF; every scan output has its port buffer; clock slew 88.7 ps at TT against 60 (243 of 14,636 clock pins) | runs/closing-routed.rst |
-| instances | about 50,000 (estimate) | 90,638 cells after synthesis, 109,406 on the closing run's final database (fillers and taps left out) | runs/closing-routed.rst |
-| bench coverage | 90% of lines and branches | passed in the closing run's function group | runs/closing-routed.rst |
-| mutants | 26 of 30, 14 of 20 in control logic | passed in the closing run's function group; four survivors in `lpm_merge` (runs/mutants-first.rst) | runs/closing-routed.rst |
-| RC correlation | 5% | fail on the closing run: R within 1% on M2 to M7; C off the fit by 11% on M2, 14% on M3, 8% on M4, 10% on M7; the placement estimate's clock wire 14% low in R and 9% in C. A table fitted on this run, with margins of 45 ps, took a build of its own to global route and is not in the flow (SRAM leads up to 155.6 ps there) | runs/closing-routed.rst |
-| slack correlation, stage margins | 25 ps | fail on the closing run: global route to extracted (before the ECO round), 197 of the 200 worst endpoints, mean -42.9 ps, standard deviation 24.3 ps, correlation 0.159, 20% within 25 ps. Margin table: the tree's endpoints lose 40.2 ps at global route against a margin of 20 ps, the global route's 42.9 ps against 0; margins of 45 ps at both stages were tried with the refitted table and are not in the flow | runs/closing-routed.rst, runs/closing-eco-probes.rst |
+| starting utilization | 53% of the L | 53.2% of an L of 78,629 um2 in a 373.5 by 266.8 um die (99,625 um2, goal at most 100,100), closing run | runs/closing-sized.rst |
+| routability | detailed route converges | closing run: converged, 36,537 -> 0 violations in seven passes, 1 h 1 min on 8 threads, 37.2 GB; the first ECO round's route stopped at 233 violations after 64 passes, the second round's 3,410 -> 0 in six passes, 32 min; signoff's routing check passes (0 rule violations, shorts or opens) | runs/closing-sized.rst |
+| DRC and LVS | no class of error beyond a stock block's | closing run, signoff: DRC and LVS pass (the kit has no LVS deck: wires traced to pins) | runs/closing-sized.rst |
+| SLVT share | at most 32% of cells | 13.4% (14,223 of 106,222 cells), closing run | runs/closing-sized.rst |
+| signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check and signoff's routing check), closing run | runs/closing-sized.rst |
+| static IR drop | at most 3% per rail | closing run, signoff: VDD 1.57% (11.0 mV at `u_slice_3.u_subbank_3`), VSS 1.73% (12.1 mV), feed points at the 50 um bump pitch; SRAM power is the specification's estimate, so the drop is an estimate | runs/closing-sized.rst |
+| slew | 0.32 ns | fail. Closing run, signoff: 33 pins over at SS (worst 0.35 ns at far loads of long nets), 41 at TT, 68 at FF; clock slew 79.4 ps at TT against 60 (94 of 14,636 clock pins) | runs/closing-sized.rst |
+| instances | about 50,000 (estimate) | 90,638 cells after synthesis, 106,222 on the closing run's final database (fillers and taps left out) | runs/closing-sized.rst |
+| bench coverage | 90% of lines and branches | passed in the closing run's sign-off | runs/closing-sized.rst |
+| mutants | 26 of 30, 14 of 20 in control logic | passed in the closing run's sign-off; four survivors in `lpm_merge` (runs/mutants-first.rst) | runs/closing-sized.rst |
+| RC correlation | 5% | fail on the closing run: R within 1% on M2 to M7; C off the fit by 10% on M2, 13% on M3, 8% on M4, 12% on M7; the placement estimate's clock wire 15% low in R and 9% in C. A table fitted on the first closing build took a build of its own to global route and is not in the flow (SRAM leads up to 155.6 ps there) | runs/closing-sized.rst, runs/closing-routed.rst |
+| slack correlation, stage margins | 25 ps | slack correlation fails on the closing run: global route to extracted (before the ECO rounds), 182 of the 200 worst endpoints, mean -33.6 ps, standard deviation 30.0 ps, correlation 0.335, 41% within 25 ps. Margin table passes: the tree's endpoints lose 25.2 ps at global route and the global route's 33.6 ps at extraction, against margins of 40 ps | runs/closing-sized.rst |
 
 The instance count stays above the requirement's estimate. `LOOKUPS_IN_FLIGHT` is at the bottom of its range (12),
 and the plan's Size section says where the rest lies.
@@ -158,47 +158,47 @@ and the plan's Size section says where the rest lies.
   layers, and compares global-route slack with the extraction before the ECO round (`flow/correlate.py`); the
   margin table of the stages (`flow/margins.py`) is part of `make final-checks`. Both were seen to fail on the
   closing run.
+- The closing run (runs/closing-sized.rst): the tree stage sizes the clock gates for the wire to their branch
+  buffer and splits their input nets (runs/closing-cts-gates.rst), the tree and global route stages repair to the
+  margin table's 40 ps, and a second ECO round works on the first round's route. Against the first closing build:
+  setup -127.05 -> -119.89 ps (TNS -32.65 -> -6.49 ns), hold -14.8 -> -0.256 ps, clock slew 88.7 -> 79.4 ps at TT,
+  slew misses at SS 80 -> 33, port registers 42.1 -> 35.9 ps, and the margin table passes. The scan shift
+  simulation models every clock gate size (commit 424ddb3).
 
 ## Open items
 
 Each miss below stands in signoff/pending with its figure and cause; the figures are the closing run's
-(runs/closing-routed.rst) unless another run is named.
+(runs/closing-sized.rst) unless another run is named. Closure of the block is open (not
+signed off), and release 1.0 waits for a closing run that signs off.
 
-- Sign-off: SIGNOFF OPEN on the closing run; slack, clocks and electrical stay open. A whole run now takes about
-  40 minutes at 11 jobs, and it cannot share the machine with a detailed route (38 to 42 GB).
-- Setup: -127.05 ps at SS (883 endpoints), from `table_request[140]_reg`, whose clock comes late through
-  `u_regs.u_command_gate`, into slice 2's queue heads. The ECO round judged its changes at -68.8 ps, because on
-  a routed database read from disk the resizer sees the nets that it changes without their wires (`EST-0027`);
-  two other parasitic sources for the round stopped (`RSZ-0074`, `GRT-0703`). The global route's 200 worst
-  endpoints lost 42.9 ps at extraction, against a stage margin of 0.
-- Hold: -14.8 ps at FF (37 endpoints) on scan inputs in slice 3's queue 0 after the ECO round's route, which the
-  round had read clean; -109.0 ps before it, behind a clock gate that the re-hang hung on a 230 um wire.
-- Clock slew: 88.7 ps at TT against 60 (243 clock pins). The slowest clock pins are the inputs of clock gates
-  (ICGx1) that the re-hang brought over long wires, and the gates' outputs drive their branch buffers over long
-  wires too; the gates are not sized for their wires.
-- Electrical: 80 slew misses at SS (worst 438.5 ps behind a re-hung gate), 50 at TT and 112 at FF, most at far
-  loads of long nets, which the ECO round cannot see.
-- Port registers: `clk` port registers 42.1 ps off their mean at SS; signoff's clocks check passes at its bar of
+- Sign-off: SIGNOFF OPEN on the closing run; slack, clocks and electrical stay open. A whole run takes about
+  40 minutes at 11 jobs, and it cannot share the machine with a detailed route (37 to 42 GB).
+- Setup: -119.89 ps at SS (247 endpoints), from `table_request[140]_reg`, whose clock comes through
+  `u_regs.u_command_gate` behind a 100.8 ps clock wire buffer, into slice 3's queue 1 heads, clocked 73 ps before
+  the mean: 117 ps of skew against the path, already 105 ps at global route, where the path read -31.6 ps; its
+  data path grew by 86 ps once extracted. The ECO rounds do not mend setup once routed: each read about -115 ps
+  after its repairs and the extraction -131.6 and -119.9 ps, because the resizer judges the nets whose drivers it
+  changes without their wires (`EST-0027`). Next: useful skew for that path at the tree stage.
+- Hold: -0.256 ps at FF (5 endpoints) after the second ECO round.
+- Clock slew: 79.4 ps at TT against 60 (94 clock pins), down from 88.7 ps and 243 pins on the first closing build
+  since the clock gates are sized for their wires; the remaining pins are not yet traced one by one.
+- Electrical: 33 slew misses at SS (worst 0.35 ns), 41 at TT and 68 at FF, at far loads of long nets that the ECO
+  rounds cannot see.
+- Port registers: `clk` port registers 35.9 ps off their mean at SS; signoff's clocks check passes at its bar of
   50 ps, the own check fails at its bar of 30 ps.
-- SRAM clock leads: 69.7 to 130.5 ps at SS on the final database, past the plan's ceiling of 100 ps, with 9 hold
-  buffers on SRAM inputs against none for review finding R10. The global route stage's re-pick moved one SRAM
-  from 88.7 to 161.1 ps in the next build's first run.
-- Correlation and margins: RC CHECK FAIL (C 8 to 14% off the fit on M2, M3, M4 and M7, clock wire estimate 14% low
-  in R), SLACK CHECK FAIL (mean -42.9 ps, 20% within 25 ps), MARGIN CHECK FAIL (40.2 ps lost after the tree
-  against 20, 42.9 ps at global route against 0).
-- A build of the refitted table (with the clock wire's own values), margins of 45 ps and the re-hang cap, to
-  global route, brought the tree's estimate near the global route's (13.7 ps of worst slack lost there against
-  54.2 ps) but ended at -101.6 ps, because the global route stage's SRAM re-pick left leads of up to 155.6 ps; it
-  is not in the flow (runs/closing-routed.rst). The flow at the last commit takes only the re-hang cap and the
-  endpoint lists (commit bb1447d) and has not been built: `make flow` rebuilds from the tree stage.
-- Clock gates (ICGx1) drive their branch buffers over long wires, and the ECO round cannot see wire slew or the
-  wires of the nets it changes; neither has a fix in the flow yet.
+- SRAM clock leads: 44.2 to 139.8 ps at SS on the final database, past the plan's ceiling of 100 ps, with 4 hold
+  buffers on SRAM inputs against none for review finding R10; the global route stage's re-pick cannot add delay
+  buffers and moves a branch within 20 um only.
+- Correlation: RC CHECK FAIL (C 8 to 13% off the fit on M2, M3, M4 and M7, clock wire estimate 15% low in R),
+  SLACK CHECK FAIL (mean -33.6 ps, 41% within 25 ps). The margin table passes.
+- The first ECO round's route stopped at 233 violations after 64 passes, once a pin without access point had made
+  it destroy a scan enable net's wires and route again; the second round cleared them. A one-round flow would have
+  handed over those violations.
 - Read again, a stage's database times up to 22 ps worse on port paths than the stage reported, because the SDC's
   reference register for the port budgets is picked anew at each read.
-- CI took 22 minutes (1,340 s) on the last landed commit, against the aim of 20.
-- Release 1.0 waits for a closing run that signs off. The hand-off views of the closing run are built and read
-  back (`make views`, `make views-check`, runs/closing-routed.rst), but they are the views of a block that is not
-  signed off.
+- `make views-fault` and the release run from a clean clone (about 6 hours with sign-off) have not been run on the
+  closing run's views; the views of the closing run are built and read back (`make views views-check`), but they
+  are the views of a block that is not signed off.
 
 ## Documents
 
@@ -233,8 +233,8 @@ Each miss below stands in signoff/pending with its figure and cause; the figures
     make -f tb/bench.mk order-fault    # each merge order assertion on a faulty copy of the top
 
 The route stage runs the router to its own end (`ROUTE_END_ITER` empty) and writes its DRC report after every pass,
-and the ECO stage runs its round of repair on extracted parasitics (`ECO_ROUND` 1); `make flow ROUTE_END_ITER=0`
-stops after the first pass for a probe.
+and the ECO stages (`eco`, then `eco2` on its result) each run a round of repair on extracted parasitics and route
+the changes (`ECO_ROUND` 1); `make flow ROUTE_END_ITER=0` stops after the first pass for a probe.
 
 Each stage of the flow writes its database in build/flow and is redone only when the content of its
 inputs changes. Synthesis to global route runs on 4 threads and detailed routing on 8, and the results
