@@ -1,6 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/fanout.tcl
+source $::env(FLOW_DIR)/trim.tcl
+source $::env(FLOW_DIR)/skew.tcl
 set ::clock_tree_built 1
 # detailed routing runs on its own thread count (a setting of its stage)
 set_thread_count $::env(ROUTE_THREADS)
@@ -71,6 +74,11 @@ proc detailed_placement {args} {
 
 remove_fillers
 global_route -start_incremental
+# Useful skew first (flow/skew.tcl), on the extracted parasitics read above: a register short at its input
+# with slack after it is clocked later, one short after it with slack at its input earlier. The repairs
+# below then mend any hold that the moves leave short, the scan inputs' too, which the moves do not judge.
+set skew_touched [useful_skew clk 10.0 10.0 6 80.0 [lindex [read_list clock_buffers] 0] ${eco_output}_skew \
+  $build/${eco_output}_skew.rpt]
 # Slew and capacitance first: the routed extraction of flow 1bf203b's global route read 522 misses
 # where the global route had read 4, and the timing repairs then start from sized drivers. On a routed
 # block the resizer has no estimate of its own (EST-0027) and judges a net without its wire, so it
@@ -89,10 +97,11 @@ foreach inst [$block getInsts] {
     dict set changed $name $inst
   }
 }
-puts "ECO round: [dict size $changed] cells added or resized"
+puts "ECO round: [dict size $changed] cells added or resized, [llength $skew_touched] clock nets with moved loads"
 
-# legalize the changed cells alone and route their nets again
-if {[dict size $changed]} {
+# legalize the changed cells alone and route their nets again, and the clock nets whose loads moved
+set rerouted [expr {[dict size $changed] || [llength $skew_touched]}]
+if {$rerouted} {
   set locked {}
   foreach inst [$block getInsts] {
     if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -112,6 +121,12 @@ if {[dict size $changed]} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach name $skew_touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {
@@ -160,7 +175,7 @@ proc route_round {build name} {
   }
   error "ECO detailed route failed three times"
 }
-if {[dict size $changed]} {
+if {$rerouted} {
   route_round $build $eco_output
 }
 # The placer fills each gap with fillers of its neighbours' threshold voltage, so every group needs its

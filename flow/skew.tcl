@@ -1,0 +1,169 @@
+# Useful skew on the routed block, in each ECO round before its repairs (flow/eco.tcl)
+# The trim (flow/trim.tcl) brings every early register towards one target arrival, whatever its paths
+# need. On the closing run's final database (flows cf1dd71 and 56b56fa, runs/closing-sized.rst) most
+# setup misses ended at registers whose own outputs had slack to spare: the 62 table read registers of
+# the register block missed by up to 101.8 ps with 732.9 ps of slack after them, the slice results by
+# 74.9 ps with 504.2 ps after them, and the worst path, into slice 3's queue heads, started at six command
+# registers 508 ps clear at their inputs. A register that misses at its input and has slack after it is
+# clocked later by a chain of clock buffers in front of its clock pin; one that misses after it and has
+# slack at its input is hung on an earlier net of its own clock branch, up through clock buffers only, so
+# that it stays behind its clock gate. Each move stops at half the gap between the two slacks, so that
+# the register's worse side gains and its better side stays at least as good, and the hold slack on the
+# side that loses keeps HOLD_MARGIN ps at the delay measured for the move at the fast corner. Port
+# registers keep their arrival, since the port budgets count from the mean arrival at them.
+
+# delay of one clock buffer of CELL on the trim chains: median at the slow corner (setup) and the upper
+# quartile at the fast corner (hold), so that a move is judged short for setup and long for hold
+proc skew_buffer_delays {cell} {
+  set slow {}
+  set fast {}
+  foreach inst [get_cells -quiet trim_*] {
+    if {[get_property $inst ref_name] ne $cell} continue
+    set name [get_full_name $inst]
+    set a [get_pins $name/A]
+    set y [get_pins $name/Y]
+    lappend slow [expr {[get_property $y arrival_max_rise] - [get_property $a arrival_max_rise]}]
+    lappend fast [expr {[get_property $y arrival_min_rise] - [get_property $a arrival_min_rise]}]
+  }
+  if {[llength $slow] < 10} {
+    error "useful skew: [llength $slow] trim buffers of $cell to measure, at least 10 needed"
+  }
+  return [list [percentile $slow 0.5] [percentile $fast 0.75]]
+}
+
+proc skew_worst {pins property} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin $property }]]
+}
+
+# earliest net up the register's own clock branch, through clock buffers, that the move may take
+# Returns the net, or NULL, and the arrivals gained at the slow and fast corners.
+proc skew_upstream_net {pin want balance hold_room reach} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set box [[$iterm getInst] getBBox]
+  set late [pin_arrival $pin max]
+  set early [pin_arrival $pin min]
+  set best [list NULL 0.0 0.0]
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set input [$inst findITerm A]
+    set upstream [$input getNet]
+    if {$upstream eq "NULL" || [$upstream getSigType] ne "CLOCK"} break
+    set a_pin [$inst getName]/A
+    set gain_slow [expr {$late - [pin_arrival $a_pin max]}]
+    set gain_fast [expr {$early - [pin_arrival $a_pin min]}]
+    if {$gain_slow > $balance || $gain_fast > $hold_room} break
+    set source [$upstream getFirstOutput]
+    if {$source eq "NULL"} break
+    set source_box [[$source getInst] getBBox]
+    set distance [expr {(abs([$source_box xMin] - [$box xMin]) + abs([$source_box yMin] - [$box yMin])) / double($units)}]
+    if {$distance > $reach} break
+    set best [list $upstream $gain_slow $gain_fast]
+    if {$gain_slow >= $want} break
+    set net $upstream
+  }
+  return $best
+}
+
+# buffers left without loads by a move, removed back up the branch; returns the nets whose loads changed
+proc skew_remove_unloaded {net} {
+  set touched [list [$net getName]]
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match trim_* [$inst getName]]} break
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set touched [lreplace $touched end end]
+    set net $upstream
+    lappend touched [$net getName]
+  }
+  return $touched
+}
+
+# Moves the clock pins of CLOCK_NAME's registers; writes one line a moved register to REPORT and returns
+# the names of the nets whose loads changed, which the round routes again with those of its new cells.
+proc useful_skew {clock_name setup_margin hold_margin max_buffers reach cell tag report} {
+  set ::trim_units [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [skew_buffer_delays $cell] slow_delay fast_delay
+  set fixed {}
+  foreach register [concat {*}[dict values [port_registers]]] {
+    dict set fixed $register 1
+  }
+  set later {}
+  set earlier {}
+  set lines {}
+  set added_loads {}
+  foreach pin [clock_register_pins $clock_name] {
+    set inst [get_full_name [get_cells -of_objects [get_pins $pin]]]
+    if {[dict exists $fixed $inst]} continue
+    set d [get_pins -quiet $inst/D]
+    set outputs [get_pins -quiet $inst/Q*]
+    if {![llength $d] || ![llength $outputs]} continue
+    set setup_in [get_property $d slack_max]
+    set setup_out [skew_worst $outputs slack_max]
+    set hold_in [get_property $d slack_min]
+    set hold_out [skew_worst $outputs slack_min]
+    set balance [expr {abs($setup_out - $setup_in) / 2.0}]
+    if {$setup_in < $setup_margin && $setup_out > $setup_in} {
+      set want [expr {$setup_margin - $setup_in}]
+      set count [expr {min(int(ceil($want / $slow_delay)), int(floor($balance / $slow_delay)),
+        int(floor(($hold_in - $hold_margin) / $fast_delay)), $max_buffers)}]
+      if {$count < 1} continue
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      set box [[$iterm getInst] getBBox]
+      dict lappend later [list [[$iterm getNet] getName] $count] [list $pin [$box xMin] [$box yMin]]
+      lappend lines [format "%s later %d buffers, about %.1f ps: setup in %.1f out %.1f, hold in %.1f" \
+        $inst $count [expr {$count * $slow_delay}] $setup_in $setup_out $hold_in]
+    } elseif {$setup_out < $setup_margin && $setup_in > $setup_out} {
+      set want [expr {$setup_margin - $setup_out}]
+      lassign [skew_upstream_net $pin $want $balance [expr {$hold_out - $hold_margin}] $reach] net gain_slow gain_fast
+      if {$net eq "NULL"} continue
+      # a net takes at most four moved registers, so that its slew stays near the tree's
+      set name [$net getName]
+      if {[dict exists $added_loads $name] && [dict get $added_loads $name] >= 4} continue
+      dict incr added_loads $name
+      dict set earlier $pin $net
+      lappend lines [format "%s earlier onto %s, %.1f ps (%.1f at fast): setup in %.1f out %.1f, hold out %.1f" \
+        $inst $name $gain_slow $gain_fast $setup_in $setup_out $hold_out]
+    }
+  }
+  # all slacks are read before the first move, so timing is not updated in between
+  set touched {}
+  set buffers 0
+  dict for {key group} $later {
+    lassign $key net count
+    dict set touched $net 1
+    foreach part [bisect $group 12 x [expr {round(40.0 * $::trim_units)}]] {
+      set chain [insert_chain [lmap item $part { lindex $item 0 }] $count $cell $tag]
+      incr buffers [llength $chain]
+      foreach inst $chain {
+        dict set touched [[[$inst findITerm Y] getNet] getName] 1
+      }
+    }
+  }
+  dict for {pin net} $earlier {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] 1
+    foreach name [skew_remove_unloaded $old] {
+      dict set touched $name 1
+    }
+  }
+  set out [open $report w]
+  puts $out [format "# useful skew on %s: %.1f ps a buffer at the slow corner, %.1f ps at the fast corner" \
+    $clock_name $slow_delay $fast_delay]
+  puts $out [join $lines \n]
+  close $out
+  puts [format "useful skew %s: %d registers later (%d buffers), %d registers earlier" \
+    $clock_name [llength [concat {*}[dict values $later]]] $buffers [dict size $earlier]]
+  return [dict keys $touched]
+}
