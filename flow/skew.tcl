@@ -9,7 +9,8 @@
 # slack at its input is hung on an earlier net of its own clock branch, up through clock buffers only, so
 # that it stays behind its clock gate. Each move stops at half the gap between the two slacks, so that
 # the register's worse side gains and its better side stays at least as good, and the hold slack on the
-# side that loses keeps HOLD_MARGIN ps at the delay measured for the move at the fast corner. Port
+# side that loses keeps HOLD_MARGIN ps at the delay measured for the move at the fast corner; scan inputs
+# are left to the round's scan-input hold repair, which mends them without touching a functional path. Port
 # registers keep their arrival, since the port budgets count from the mean arrival at them.
 
 # delay of one clock buffer of CELL on the trim chains: median at the slow corner (setup) and the upper
@@ -33,6 +34,19 @@ proc skew_buffer_delays {cell} {
 
 proc skew_worst {pins property} {
   return [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin $property }]]
+}
+
+# worst hold slack of the paths that start at a register, scan inputs left out
+# A register's closest hold path is often the scan shift path to the next flop of its chain, which the
+# scan-input repair mends in front of that SI pin alone (flow/repair.tcl); on the closing run's final
+# database it bounded table_request[140]_reg at 35.8 ps, and its first path to a D pin had 80.5 ps.
+proc skew_hold_after {clock_pin} {
+  set worst INF
+  foreach path [find_timing_paths -from [get_pins $clock_pin] -path_delay min -group_path_count 20 -endpoint_path_count 1] {
+    if {[string match */SI [get_full_name [get_property $path endpoint]]]} continue
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
 }
 
 # earliest net up the register's own clock branch, through clock buffers, that the move may take
@@ -109,7 +123,6 @@ proc useful_skew {clock_name setup_margin hold_margin max_buffers reach cell tag
     set setup_in [get_property $d slack_max]
     set setup_out [skew_worst $outputs slack_max]
     set hold_in [get_property $d slack_min]
-    set hold_out [skew_worst $outputs slack_min]
     set balance [expr {abs($setup_out - $setup_in) / 2.0}]
     if {$setup_in < $setup_margin && $setup_out > $setup_in} {
       set want [expr {$setup_margin - $setup_in}]
@@ -123,11 +136,12 @@ proc useful_skew {clock_name setup_margin hold_margin max_buffers reach cell tag
         $inst $count [expr {$count * $slow_delay}] $setup_in $setup_out $hold_in]
     } elseif {$setup_out < $setup_margin && $setup_in > $setup_out} {
       set want [expr {$setup_margin - $setup_out}]
+      set hold_out [skew_hold_after $pin]
       lassign [skew_upstream_net $pin $want $balance [expr {$hold_out - $hold_margin}] $reach] net gain_slow gain_fast
       if {$net eq "NULL"} continue
-      # a net takes at most four moved registers, so that its slew stays near the tree's
+      # a net takes at most eight moved registers, so that its slew stays near the tree's
       set name [$net getName]
-      if {[dict exists $added_loads $name] && [dict get $added_loads $name] >= 4} continue
+      if {[dict exists $added_loads $name] && [dict get $added_loads $name] >= 8} continue
       dict incr added_loads $name
       dict set earlier $pin $net
       lappend lines [format "%s earlier onto %s, %.1f ps (%.1f at fast): setup in %.1f out %.1f, hold out %.1f" \
