@@ -8,7 +8,7 @@ with the interface document. Each fault below was checked against the plan befor
 
 The last column names the bench run (``+test=NAME``) or flow run that covers each fault, with the run record that
 holds its result. Every bench run named passed in sign-off's bench check on RTL commit 8b9771c, the current RTL
-(runs/table-read-register.rst), most recently in the closing run's whole sign-off run (runs/closing-sized.rst), and
+(runs/table-read-register.rst), most recently in the closing run's whole sign-off run (runs/closing-skew.rst), and
 before that on the first full pass (runs/first-full-pass.rst). A fault whose
 run has not been made, or whose run missed, says so.
 
@@ -74,16 +74,17 @@ First review
      - Each hash bit is an XOR tree of key bits, split over two stages.
      - Placement of the full RTL at SS: every path, the hash stages included, met setup after detailed placement
        (+3.4 ps, runs/placement-first.rst). The routed first pass missed setup on 217 endpoints, led by the table
-       read tree (runs/first-full-pass.rst). On the closing run's final database setup misses are led by the
-       table request register into slice 3's queue heads, with 117 ps of clock skew against it
-       (runs/closing-sized.rst). Misses were not sorted by unit, so the routed hash paths are not reported.
+       read tree (runs/first-full-pass.rst). On the second closing build's final database setup misses were led by
+       the table request register into slice 3's queue heads, with 117 ps of clock skew against it
+       (runs/closing-sized.rst); on the closing run the ECO rounds' useful skew turned that skew 50 ps in the
+       path's favour and it still leads, at -45.1 ps (runs/closing-skew.rst). Misses were not sorted by unit, so the routed hash paths are not reported.
    * - R9
      - Cell area and instance count were underestimated.
      - minor
      - The first synthesis sets the outline and ``LOOKUPS_IN_FLIGHT``.
      - First synthesis: 85,765 cells, then 81,642 with 12 lookups in flight (runs/placement-first.rst); 92,034 on
        RTL 21345dd (runs/port-request-gate.rst) and 105,230 routed (runs/first-full-pass.rst); 90,638 on RTL
-       8b9771c and 106,222 on the closing run's final database, fill and taps left out (runs/closing-sized.rst)
+       8b9771c and 106,659 on the closing run's final database, fill and taps left out (runs/closing-skew.rst)
    * - R10
      - The 2,760 SRAM inputs need 50 ps of hold at every corner.
      - minor
@@ -93,8 +94,9 @@ First review
        and 6 at global route, then 45 at global route of the third run, where the SRAM clock leads swung from -31.6
        to 205.7 ps (runs/second-full-pass.rst). The first closing build ended with 9 and leads of 69.7 to 130.5 ps
        at SS (runs/closing-routed.rst); the closing run has 0 after the tree, 4 at global route and 4 on its final
-       database, with leads of 44.2 to 139.8 ps at SS against the plan's band of 30 to 100 ps
-       (runs/closing-sized.rst).
+       database, with leads of 43.8 to 141.3 ps at SS against the plan's band of 30 to 100 ps
+       (runs/closing-skew.rst). The branch buffer drives the whole wire to its SRAM, up to 219 um, and eleven SRAM
+       clock pins see over 100 ps of slew at SS (runs/closing-skew.rst).
    * - R11
      - Frames in the first ring cycles after ``ring_rst_n`` rises are dropped, which the plan did not state.
      - minor
@@ -107,14 +109,14 @@ First review
      - ``ring`` run (runs/table-read-register.rst). On the first full pass sign-off's constrained and exceptions
        checks passed, and its crossings check failed one item, a scan chain ending on a synchronizer's first stage
        (runs/first-full-pass.rst). The clock tree now ends no chain there: sign-off's crossings check passes on
-       both closing builds (runs/closing-routed.rst, runs/closing-sized.rst).
+       all three closing builds (runs/closing-routed.rst, runs/closing-sized.rst, runs/closing-skew.rst).
    * - R13
      - The locked ceiling of 100,000 cells lets synthesis hold 150,000, three times the estimate.
      - serious (not changed)
      - The ceiling is a bar against runaway growth. The project tracks its own count against the estimate.
      - 92,034 cells after synthesis on RTL 21345dd (runs/port-request-gate.rst), 90,638 on RTL 8b9771c; sign-off's
        size check passed on the first full pass (runs/first-full-pass.rst) and on the closing run
-       (runs/closing-sized.rst)
+       (runs/closing-skew.rst)
 
 Second review
 -------------

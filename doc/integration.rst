@@ -121,7 +121,7 @@ left out, each register taken midway between its early and late arrival with the
 models state the arrival from the clock pin with no driver in front of it, and the chip adds its own arrival at the
 pin. The block's own constraints put a BUFx2 in front of every input, the clock pins included, so in the flow and in
 sign-off the mean arrival, and the port budgets counted from it, include that driver. On the closing run
-(runs/closing-sized.rst), with the arrivals from the pin as the models state them and those with the driver as the
+(runs/closing-skew.rst), with the arrivals from the pin as the models state them and those with the driver as the
 project's clock check reads them on the final database:
 
 .. list-table::
@@ -134,15 +134,15 @@ project's clock check reads them on the final database:
    * - ``clk``, SS
      - 549.0 ps
      - 615.1 ps
-     - 35.9 ps
+     - 36.5 ps
    * - ``clk``, TT
-     - 418.4 ps
+     - 418.5 ps
      - not measured
-     - 25.6 ps
+     - 27.0 ps
    * - ``clk``, FF
-     - 343.1 ps
+     - 343.2 ps
      - 368.5 ps
-     - 27.6 ps
+     - 28.7 ps
    * - ``ring_clk``, SS
      - 134.6 ps
      - 170.2 ps
@@ -203,8 +203,8 @@ load each output with 4 fF.
 These are the budgets of mode ``func``. In mode ``shift`` both clocks run at 100 MHz, ``scan_en`` is high, and every
 lookup and scan port has 2.5 ns on each side.
 
-On the closing run the models met every budget. The least setup margin at SS is 111.6 ps (``p3_rsp_ready``) and
-the least hold margin at FF 7.0 ps (``ring_in_data[21]``). Both are estimates (runs/closing-sized.rst).
+On the closing run the models met every budget. The least setup margin at SS is 110.4 ps (``p3_rsp_ready``) and
+the least hold margin at FF 7.0 ps (``ring_in_data[21]``). Both are estimates (runs/closing-skew.rst).
 
 Resets
 ------
@@ -246,8 +246,8 @@ measured. On the first full pass the tree reached a slew of 1.302 ns against the
 had no port buffers (runs/first-full-pass.rst). The current flow repairs the tree and buffers every scan output, and
 sign-off's port-buffer items pass on both closing builds.
 
-In mode ``shift`` on the closing run sign-off met setup at every corner, and hold missed by 0.256 ps at FF on five
-endpoints, the same as in mode ``func`` (runs/closing-sized.rst).
+In mode ``shift`` on the closing run sign-off met setup at every corner, and hold missed by 0.948 ps at FF on five
+endpoints, the same as in mode ``func`` (runs/closing-skew.rst).
 
 Power
 -----
@@ -338,13 +338,13 @@ leave it to the block.
    * - M8 every 7.2 um, closing run's final database
      - 1.57%
      - 1.73%
-     - sign-off (runs/closing-sized.rst)
+     - sign-off (runs/closing-skew.rst)
 
 The first full pass's sign-off figures fail the limit at slice 3's SRAM clock buffer under the notch (308.1, 133.1
 um). On the current grid sign-off's IR check passes on the closing run, with the worst ``VDD`` drop (11.0 mV) at
 ``u_slice_3.u_subbank_3`` and the worst ``VSS`` drop (12.1 mV) at a clock buffer on the south edge. The estimates are
 OpenROAD's ``analyze_power_grid`` with sign-off's feed points and instance powers. The power behind the closing
-run's figures is 116.2 mW at TT on the bench's workload, most of it in the twenty SRAMs (runs/closing-sized.rst).
+run's figures is 116.3 mW at TT on the bench's workload, most of it in the twenty SRAMs (runs/closing-skew.rst).
 
 Views
 -----
@@ -403,8 +403,9 @@ counts the scan inputs there as unconstrained with the flow's own constraints on
 ``make views-fault`` plants one fault for each check (a pin moved off its edge, a setup arc 1 ns over its budget at
 SS, a net left out of the SPEF) and passes only when each check fails on its fault alone.
 
-The latest views are those of the closing run (``make views`` and ``make views-check`` on its final database,
-runs/closing-sized.rst), and before them those of the first closing build and of the first full pass. No database
+The latest views are those of the closing run (``make views``, ``make views-check`` and ``make views-fault`` on its
+final database, runs/closing-skew.rst), and before them those of the second and first closing builds and of the
+first full pass. No database
 is signed off, so the views prove the targets and the checks and are not meant for integration.
 
 Capacity of the bucket tables

@@ -440,7 +440,23 @@ round read -68.8 ps after its repairs and -127.1 ps once they were routed; the s
 round's changes on their extraction. On the closing run the rounds mended hold (-46.1 to -0.3 ps) and most slew
 and capacitance misses (439 to 73), but not setup: each round's repairs read about -115 ps and a TNS near
 -1,100 ps, and its extraction -131.6 and then -119.9 ps, with TNS of -10,153 and -6,273 ps
-(runs/closing-sized.rst). Setup must therefore be met before the route; the rounds serve hold and slew.
+(runs/closing-sized.rst). The resizer's setup repair cannot be trusted once routed; the rounds serve hold and
+slew, and move clocks.
+
+Each round first moves register clock pins for useful skew (``flow/skew.tcl``), on the round's own extraction.
+The trim brings every early register towards one target arrival, whatever its paths need, and on the closing run
+most setup misses ended at registers whose outputs had hundreds of ps to spare (the register block's table read
+registers missed by 101.8 ps with 732.9 ps after them). A register short at its input with slack after it gets a
+chain of clock buffers in front of its clock pin, and one short after it with slack at its input is hung on an
+earlier net of its own branch, up through clock buffers only, so that it stays behind its clock gate. A move
+stops at half the gap between the register's two slacks, so that its better side stays at least as good as its
+worse side becomes, and keeps 10 ps of hold slack at the fast corner on the side that loses, at the delay of a
+clock buffer measured on the trim chains (26.5 ps at SS, 16.6 ps at FF). Scan shift paths are left out of that
+bound, since the round's scan-input repair mends them in front of the SI pin alone, and port registers do not
+move, since the port budgets count from the mean arrival at them. The moves' timing is not an extraction: the
+nets whose loads moved have no wires until the round routes them. On the closing run the two rounds moved 533
+registers later and 81 earlier, and the final stage read -45.1 ps (TNS -1,305 ps) where the same route had
+ended at -119.9 ps (TNS -6,273 ps) without them (runs/closing-skew.rst).
 
 Floorplan
 ---------

@@ -551,3 +551,13 @@ area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows u
      - 0
      - route 0 violations in seven passes; second ECO round 0
      - 43,924
+   * - :doc:`closing-skew`, the closing run: useful skew in both ECO rounds, on the second closing build's route
+       (flow ba3ede2)
+     - 8b9771c
+     - final, whole sign-off run
+     - -45.1
+     - -1,305
+     - -0.9
+     - 0
+     - first ECO round 356 violations left after three route attempts; second ECO round 0
+     - 43,960

@@ -7,30 +7,31 @@ CRC-32C into sixteen bucket SRAMs on four slices, and a presence filter per port
 flat block on ASAP7 with a 1.0 GHz core clock, a 100 MHz register ring and twenty fakeram_256x128 macros, built by the
 project's own Yosys and OpenROAD Tcl flow.
 
-![routed block, signal wires on M2 to M7](runs/closing-sized.png)
+![routed block, signal wires on M2 to M7](runs/closing-skew.png)
 
 The closing run's routed block, signal wires on M2 to M7 over the SRAM outlines, with the notch at the north-east
-kept free (runs/closing-sized.rst).
+kept free (runs/closing-skew.rst).
 
-**Not signed off.** The closing run (RTL 8b9771c; the tree, global route, route and first ECO stages by the flow
-of commit cf1dd71, the second ECO round and the final stage by the flow of commit 56b56fa, on the floorplan and
-placement of the first closing build) has been built by `make flow` to a routed, filled database and its GDS. The
-detailed route converged to zero violations in 1 h 1 min on 8 threads, and the second ECO round routed its changes,
-and the 233 violations that the first round's route had left, to zero. `signoff run signoff/lpm.toml --record` ran
-whole on that final database in 41 minutes at 11 jobs (runs/closing-sized.rst, runs/signoff.csv):
+**Not signed off.** The closing run (RTL 8b9771c) has been built by `make flow` to a routed, filled database and
+its GDS. Its tree, global route and route stages are those of the second closing build (flows cf1dd71 and 56b56fa,
+on the floorplan and placement of the first closing build; the detailed route converged to zero violations in 1 h
+1 min on 8 threads), and its two ECO rounds and final stage ran the flow of commit ba3ede2, where each round first
+moves register clock pins for useful skew. `signoff run signoff/lpm.toml --record` ran whole on that final
+database in 48 minutes at 11 jobs (runs/closing-skew.rst, runs/signoff.csv):
 
     SIGNOFF OPEN lpm (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Routing, DRC, LVS, static IR drop (VDD 1.57%, VSS 1.73%), crossings, goals and every function, logic and other
 layout and timing check pass. Open, each under its row in signoff/pending with its figure and cause: setup
-(-119.89 ps at SS, 247 endpoints), hold (-0.256 ps at FF, 5 endpoints), electrical slew (33 pins over at SS) and
-clock slew (79.4 ps at TT against 60).
+(-45.11 ps at SS, 81 endpoints; -119.89 ps and 247 endpoints without the useful skew), hold (-0.948 ps at FF, 5
+endpoints), electrical slew (97 pins over at SS) and clock slew (87.9 ps at TT against 60).
 
-Figures in this file come from the run records named with them. The closing run's figures are from the flows of
-commits cf1dd71 and 56b56fa (runs/closing-sized.rst); the first closing build's from the flow of commit 1fde3e8 on
-the global route of flow 739ad32 (runs/closing-routed.rst); the first full pass is flow 2a906c8 on RTL 21345dd. All
-closing figures are on RTL 8b9771c. The records and documents were last brought up to date at the commit that
-lands them, after commit 424ddb3.
+Figures in this file come from the run records named with them. The closing run's figures are from the flow of
+commit ba3ede2 on the route of the flows of commits cf1dd71 and 56b56fa (runs/closing-skew.rst); the second
+closing build's, the same route without the useful skew, from those flows (runs/closing-sized.rst); the first
+closing build's from the flow of commit 1fde3e8 on the global route of flow 739ad32 (runs/closing-routed.rst); the
+first full pass is flow 2a906c8 on RTL 21345dd. All closing figures are on RTL 8b9771c. The records and documents
+were last brought up to date at the commit that lands them, after commit ba3ede2.
 
 ## RTL freeze
 
@@ -56,29 +57,30 @@ Changes after freeze:
 
 ## Targets and results
 
-Figures come from the runs named. The closing run (runs/closing-sized.rst) is the RTL of commit 8b9771c, built by
-the flows of commits cf1dd71 and 56b56fa and judged by a whole `signoff run`; its timing and power rest on the
+Figures come from the runs named. The closing run (runs/closing-skew.rst) is the RTL of commit 8b9771c, built by
+the flows of commits cf1dd71 and 56b56fa to the route and of commit ba3ede2 from there, and judged by a whole
+`signoff run`; its timing and power rest on the
 SRAM's typical-only model with a 10% derate, so they are estimates where a path touches an SRAM.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | fail. Closing run, signoff: -119.89 ps, 247 of 32,326 endpoints, 6.49 ns in all (`table_request[140]_reg` into slice 3's queue 1 heads, 117 ps of clock skew against it); extracted before the ECO rounds -129.7 ps; at global route -32.8 ps. First closing build: -127.05 ps, 883 endpoints, 32.65 ns | runs/closing-sized.rst, runs/closing-routed.rst |
-| hold at SS and FF | 8 ps uncertainty | fail. Closing run, signoff: -0.256 ps at FF (5 endpoints, 0.85 ps in all, `lane_probe[34]_reg` into slice 2's queue 0); -46.1 ps before the ECO rounds. First closing build: -14.8 ps | runs/closing-sized.rst, runs/closing-routed.rst |
-| registers on port paths | within 30 ps of the mean arrival | fail. Closing run: `clk` port registers 35.9 ps off the mean at SS (`u_merge_0.response_length[3]_reg`), 25.6 ps at TT, 27.6 ps at FF, by signoff's clocks check (its bar 50 ps, passed) and the own check (bar 30 ps, CLOCK FAIL); `ring_clk` 2.5 ps | runs/closing-sized.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | fail. Closing run: 0 hold buffers on SRAM inputs after the tree, 4 at global route and 4 on the final database; SRAM leads 44.2 to 139.8 ps at SS on the final database against the plan's band of 30 to 100 ps | runs/closing-sized.rst |
-| shift mode at 100 MHz | met | closing run, signoff: setup met at SS, TT and FF in mode shift; hold -0.256 ps at FF as in functional mode; SCAN PASS through all sixteen chains of the final netlist | runs/closing-sized.rst |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | fail. Closing run, signoff: -45.11 ps, 81 of 32,326 endpoints, 1.465 ns in all (`table_request[140]_reg` into slice 3's queue 1 heads, whose clocks the ECO rounds moved 50 ps apart in its favour; a data path of about 1,000 ps); extracted before the ECO rounds -129.7 ps; at global route -32.8 ps. Same route without the useful skew: -119.89 ps, 247 endpoints, 6.49 ns | runs/closing-skew.rst, runs/closing-sized.rst |
+| hold at SS and FF | 8 ps uncertainty | fail. Closing run, signoff: -0.948 ps at FF (5 endpoints, 1.55 ps in all, a scan shift path in slice 3's queues); -46.1 ps before the ECO rounds. Without the useful skew: -0.256 ps | runs/closing-skew.rst, runs/closing-sized.rst |
+| registers on port paths | within 30 ps of the mean arrival | fail. Closing run: `clk` port registers 36.5 ps off the mean at SS (`u_merge_0.response_length[3]_reg`), 27.0 ps at TT, 28.7 ps at FF, by signoff's clocks check (its bar 50 ps, passed) and the own check (bar 30 ps, CLOCK FAIL); `ring_clk` 2.5 ps | runs/closing-skew.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | fail. Closing run: 0 hold buffers on SRAM inputs after the tree, 4 at global route and 4 on the final database; SRAM leads 43.8 to 141.3 ps at SS on the final database against the plan's band of 30 to 100 ps; SRAM clock pins at up to 481.8 ps of slew at SS (second closing build), which no check reads | runs/closing-skew.rst |
+| shift mode at 100 MHz | met | closing run, signoff: setup met at SS, TT and FF in mode shift; hold -0.948 ps at FF as in functional mode; SCAN PASS through all sixteen chains of the final netlist | runs/closing-skew.rst |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
-| starting utilization | 53% of the L | 53.2% of an L of 78,629 um2 in a 373.5 by 266.8 um die (99,625 um2, goal at most 100,100), closing run | runs/closing-sized.rst |
-| routability | detailed route converges | closing run: converged, 36,537 -> 0 violations in seven passes, 1 h 1 min on 8 threads, 37.2 GB; the first ECO round's route stopped at 233 violations after 64 passes, the second round's 3,410 -> 0 in six passes, 32 min; signoff's routing check passes (0 rule violations, shorts or opens) | runs/closing-sized.rst |
-| DRC and LVS | no class of error beyond a stock block's | closing run, signoff: DRC and LVS pass (the kit has no LVS deck: wires traced to pins) | runs/closing-sized.rst |
-| SLVT share | at most 32% of cells | 13.4% (14,223 of 106,222 cells), closing run | runs/closing-sized.rst |
-| signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check and signoff's routing check), closing run | runs/closing-sized.rst |
-| static IR drop | at most 3% per rail | closing run, signoff: VDD 1.57% (11.0 mV at `u_slice_3.u_subbank_3`), VSS 1.73% (12.1 mV), feed points at the 50 um bump pitch; SRAM power is the specification's estimate, so the drop is an estimate | runs/closing-sized.rst |
-| slew | 0.32 ns | fail. Closing run, signoff: 33 pins over at SS (worst 0.35 ns at far loads of long nets), 41 at TT, 68 at FF; clock slew 79.4 ps at TT against 60 (94 of 14,636 clock pins) | runs/closing-sized.rst |
-| instances | about 50,000 (estimate) | 90,638 cells after synthesis, 106,222 on the closing run's final database (fillers and taps left out) | runs/closing-sized.rst |
-| bench coverage | 90% of lines and branches | passed in the closing run's sign-off | runs/closing-sized.rst |
-| mutants | 26 of 30, 14 of 20 in control logic | passed in the closing run's sign-off; four survivors in `lpm_merge` (runs/mutants-first.rst) | runs/closing-sized.rst |
+| starting utilization | 53% of the L | 53.2% of an L of 78,629 um2 in a 373.5 by 266.8 um die (99,625 um2, goal at most 100,100), closing run | runs/closing-skew.rst |
+| routability | detailed route converges | closing run: converged, 36,537 -> 0 violations in seven passes, 1 h 1 min on 8 threads, 37.2 GB; the first ECO round's route stopped twice on a pin without an access point and, on its third attempt, at 356 violations after 64 passes; the second round's 1,075 -> 0 in six passes, 35 min, 42.3 GB; signoff's routing check passes (0 rule violations, shorts or opens) | runs/closing-skew.rst, runs/closing-sized.rst |
+| DRC and LVS | no class of error beyond a stock block's | closing run, signoff: DRC and LVS pass (the kit has no LVS deck: wires traced to pins) | runs/closing-skew.rst |
+| SLVT share | at most 32% of cells | 13.2% (14,049 of 106,659 cells), closing run | runs/closing-skew.rst |
+| signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check and signoff's routing check), closing run | runs/closing-skew.rst |
+| static IR drop | at most 3% per rail | closing run, signoff: VDD 1.57% (11.0 mV at `u_slice_3.u_subbank_3`), VSS 1.73% (12.1 mV), feed points at the 50 um bump pitch; SRAM power is the specification's estimate, so the drop is an estimate | runs/closing-skew.rst |
+| slew | 0.32 ns | fail. Closing run, signoff: 97 pins over at SS (worst 0.442 ns at far loads in slice 1's queue 1), 97 at TT, 130 at FF, against 33, 41 and 68 without the useful skew, not yet traced; clock slew 87.9 ps at TT against 60 (98 of 14,636 clock pins; worst at a register that the useful skew moved) | runs/closing-skew.rst, runs/closing-sized.rst |
+| instances | about 50,000 (estimate) | 90,638 cells after synthesis, 106,659 on the closing run's final database (fillers and taps left out) | runs/closing-skew.rst |
+| bench coverage | 90% of lines and branches | passed in the closing run's sign-off | runs/closing-skew.rst |
+| mutants | 26 of 30, 14 of 20 in control logic | passed in the closing run's sign-off; four survivors in `lpm_merge` (runs/mutants-first.rst) | runs/closing-skew.rst |
 | RC correlation | 5% | fail on the closing run: R within 1% on M2 to M7; C off the fit by 10% on M2, 13% on M3, 8% on M4, 12% on M7; the placement estimate's clock wire 15% low in R and 9% in C. A table fitted on the first closing build took a build of its own to global route and is not in the flow (SRAM leads up to 155.6 ps there) | runs/closing-sized.rst, runs/closing-routed.rst |
 | slack correlation, stage margins | 25 ps | slack correlation fails on the closing run: global route to extracted (before the ECO rounds), 182 of the 200 worst endpoints, mean -33.6 ps, standard deviation 30.0 ps, correlation 0.335, 41% within 25 ps. Margin table passes: the tree's endpoints lose 25.2 ps at global route and the global route's 33.6 ps at extraction, against margins of 40 ps | runs/closing-sized.rst |
 
@@ -158,47 +160,59 @@ and the plan's Size section says where the rest lies.
   layers, and compares global-route slack with the extraction before the ECO round (`flow/correlate.py`); the
   margin table of the stages (`flow/margins.py`) is part of `make final-checks`. Both were seen to fail on the
   closing run.
-- The closing run (runs/closing-sized.rst): the tree stage sizes the clock gates for the wire to their branch
+- The second closing build (runs/closing-sized.rst): the tree stage sizes the clock gates for the wire to their branch
   buffer and splits their input nets (runs/closing-cts-gates.rst), the tree and global route stages repair to the
   margin table's 40 ps, and a second ECO round works on the first round's route. Against the first closing build:
   setup -127.05 -> -119.89 ps (TNS -32.65 -> -6.49 ns), hold -14.8 -> -0.256 ps, clock slew 88.7 -> 79.4 ps at TT,
   slew misses at SS 80 -> 33, port registers 42.1 -> 35.9 ps, and the margin table passes. The scan shift
   simulation models every clock gate size (commit 424ddb3).
+- Useful skew in the ECO rounds (runs/closing-skew.rst, commits 79f864e and ba3ede2): each round first moves
+  register clock pins, a register short at its input with slack after it later by a chain of clock buffers, one
+  short after it with slack at its input earlier onto a net of its own clock branch, each by at most half the gap
+  between its two slacks and within 10 ps of hold at FF. On the same route: setup -119.89 -> -45.11 ps (TNS -6.49
+  -> -1.47 ns, 247 -> 81 endpoints); hold -0.256 -> -0.948 ps, clock slew 79.4 -> 87.9 ps at TT and slew misses at
+  SS 33 -> 97, which are open below.
 
 ## Open items
 
 Each miss below stands in signoff/pending with its figure and cause; the figures are the closing run's
-(runs/closing-sized.rst) unless another run is named. Closure of the block is open (not
-signed off), and release 1.0 waits for a closing run that signs off.
+(runs/closing-skew.rst) unless another run is named. Closure of the block is open (not signed off), and release
+1.0 waits for a closing run that signs off.
 
 - Sign-off: SIGNOFF OPEN on the closing run; slack, clocks and electrical stay open. A whole run takes about
-  40 minutes at 11 jobs, and it cannot share the machine with a detailed route (37 to 42 GB).
-- Setup: -119.89 ps at SS (247 endpoints), from `table_request[140]_reg`, whose clock comes through
-  `u_regs.u_command_gate` behind a 100.8 ps clock wire buffer, into slice 3's queue 1 heads, clocked 73 ps before
-  the mean: 117 ps of skew against the path, already 105 ps at global route, where the path read -31.6 ps; its
-  data path grew by 86 ps once extracted. The ECO rounds do not mend setup once routed: each read about -115 ps
-  after its repairs and the extraction -131.6 and -119.9 ps, because the resizer judges the nets whose drivers it
-  changes without their wires (`EST-0027`). Next: useful skew for that path at the tree stage.
-- Hold: -0.256 ps at FF (5 endpoints) after the second ECO round.
-- Clock slew: 79.4 ps at TT against 60 (94 clock pins), down from 88.7 ps and 243 pins on the first closing build
-  since the clock gates are sized for their wires; the remaining pins are not yet traced one by one.
-- Electrical: 33 slew misses at SS (worst 0.35 ns), 41 at TT and 68 at FF, at far loads of long nets that the ECO
-  rounds cannot see.
-- Port registers: `clk` port registers 35.9 ps off their mean at SS; signoff's clocks check passes at its bar of
+  45 minutes at 11 jobs, and it cannot share the machine with a detailed route (37 to 42 GB).
+- Setup: -45.11 ps at SS (81 endpoints), from `table_request[140]_reg` into slice 3's queue 1 heads. The ECO
+  rounds' useful skew already moved the two clocks 50 ps apart in the path's favour; the data path is about
+  1,000 ps, 86 ps of it added at extraction on two long-wire buffers, and the capture register's own outputs have
+  24.2 ps left. Next in line: `u_merge_3`'s response registers on the `p3_rsp_ready` input budget (-35.7 ps),
+  port registers, which do not move. The ECO rounds' setup repair does not hold once routed (the resizer judges
+  the nets that it changes without their wires, `EST-0027`): the rounds read -24.5 and -36.9 ps after their
+  repairs, and the extractions -99.5 and -45.1 ps.
+- Hold: -0.948 ps at FF (5 endpoints), a scan shift path in slice 3's queues, after the second ECO round.
+- Clock slew: 87.9 ps at TT against 60 (98 clock pins); the worst is `table_request[140]_reg`, which the useful
+  skew hung on a tree net up to 80 um away without judging the new wire's slew. Without the useful skew: 79.4 ps,
+  94 pins, not yet traced one by one.
+- Electrical: 97 slew misses at SS (worst 0.442 ns), 97 at TT and 130 at FF, against 33, 41 and 68 on the same
+  route without the useful skew; not yet traced.
+- SRAM clock branches: the branch buffer stands at the tree net's pin nearest the SRAM and drives the rest of the
+  wire; on the second closing build's final database `u_slice_0.u_subbank_2`'s buffer stands 219 um from its
+  clock pin, which sees 481.8 ps of slew at SS, and eleven of the twenty SRAM clock pins are over 100 ps. No check
+  of the flow or of signoff reads these pins' slew (signoff's clock slew check counts 14,636 of the 14,656 clock
+  pins). SRAM leads 43.8 to 141.3 ps at SS, past the plan's ceiling of 100 ps, with 4 hold buffers on SRAM inputs
+  against none for review finding R10.
+- Port registers: `clk` port registers 36.5 ps off their mean at SS; signoff's clocks check passes at its bar of
   50 ps, the own check fails at its bar of 30 ps.
-- SRAM clock leads: 44.2 to 139.8 ps at SS on the final database, past the plan's ceiling of 100 ps, with 4 hold
-  buffers on SRAM inputs against none for review finding R10; the global route stage's re-pick cannot add delay
-  buffers and moves a branch within 20 um only.
 - Correlation: RC CHECK FAIL (C 8 to 13% off the fit on M2, M3, M4 and M7, clock wire estimate 15% low in R),
-  SLACK CHECK FAIL (mean -33.6 ps, 41% within 25 ps). The margin table passes.
-- The first ECO round's route stopped at 233 violations after 64 passes, once a pin without access point had made
-  it destroy a scan enable net's wires and route again; the second round cleared them. A one-round flow would have
-  handed over those violations.
+  SLACK CHECK FAIL (mean -33.6 ps, 41% within 25 ps), on the route that this closing run shares with the second
+  closing build. The margin table passes.
+- The ECO rounds' route stops on pins of unchanged cells without an access point (DRT-1231): the first round took
+  three attempts, the most that the flow allows, and left 356 violations, which the second round cleared. A
+  one-round flow would have handed them over, and a fourth such pin would stop the stage.
 - Read again, a stage's database times up to 22 ps worse on port paths than the stage reported, because the SDC's
   reference register for the port budgets is picked anew at each read.
-- `make views-fault` and the release run from a clean clone (about 6 hours with sign-off) have not been run on the
-  closing run's views; the views of the closing run are built and read back (`make views views-check`), but they
-  are the views of a block that is not signed off.
+- Release run from a clean clone (about 6 hours with sign-off) not made. The views of the closing run are built,
+  read back (`make views views-check`) and pass `make views-fault`, but they are the views of a block that is not
+  signed off.
 
 ## Documents
 
@@ -233,8 +247,9 @@ signed off), and release 1.0 waits for a closing run that signs off.
     make -f tb/bench.mk order-fault    # each merge order assertion on a faulty copy of the top
 
 The route stage runs the router to its own end (`ROUTE_END_ITER` empty) and writes its DRC report after every pass,
-and the ECO stages (`eco`, then `eco2` on its result) each run a round of repair on extracted parasitics and route
-the changes (`ECO_ROUND` 1); `make flow ROUTE_END_ITER=0` stops after the first pass for a probe.
+and the ECO stages (`eco`, then `eco2` on its result) each run a round of useful skew and repair on extracted
+parasitics and route the changes (`ECO_ROUND` 1; each round's moves in build/flow/ECO_skew.rpt, ECO being `eco` or
+`eco2`); `make flow ROUTE_END_ITER=0` stops after the first pass for a probe.
 
 Each stage of the flow writes its database in build/flow and is redone only when the content of its
 inputs changes. Synthesis to global route runs on 4 threads and detailed routing on 8, and the results
