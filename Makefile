@@ -106,8 +106,8 @@ $(eval $(call stage,detail,$(BUILD)/place.odb,))
 $(eval $(call stage,cts,$(BUILD)/detail.odb,$(CTS_SETTINGS),flow/repair.tcl flow/reports.tcl flow/fanout.tcl flow/trim.tcl flow/rehang.tcl flow/restitch.tcl flow/sram_branch.tcl))
 $(eval $(call stage,grt,$(BUILD)/cts.odb,$(GRT_SETTINGS),flow/repair.tcl flow/reports.tcl flow/outline.tcl flow/sram_branch.tcl))
 $(eval $(call stage,route,$(BUILD)/grt.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
-$(eval $(call stage,eco,$(BUILD)/route.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_ROUND),flow/repair.tcl flow/reports.tcl flow/extract.tcl flow/fanout.tcl flow/trim.tcl flow/skew.tcl))
-$(eval $(call stage,eco2,$(BUILD)/eco.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_ROUND),flow/eco.tcl flow/repair.tcl flow/reports.tcl flow/extract.tcl flow/fanout.tcl flow/trim.tcl flow/skew.tcl))
+$(eval $(call stage,eco,$(BUILD)/route.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_ROUND),flow/repair.tcl flow/reports.tcl flow/extract.tcl flow/fanout.tcl flow/trim.tcl flow/skew.tcl flow/clock_slew.tcl))
+$(eval $(call stage,eco2,$(BUILD)/eco.odb,$(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_ROUND),flow/eco.tcl flow/repair.tcl flow/reports.tcl flow/extract.tcl flow/fanout.tcl flow/trim.tcl flow/skew.tcl flow/clock_slew.tcl))
 $(eval $(call stage,final,$(BUILD)/eco2.odb,,flow/reports.tcl flow/repair.tcl))
 
 # GDS of the final database, streamed by KLayout with the platform's layer map

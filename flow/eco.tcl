@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/fanout.tcl
 source $::env(FLOW_DIR)/trim.tcl
 source $::env(FLOW_DIR)/skew.tcl
+source $::env(FLOW_DIR)/clock_slew.tcl
 set ::clock_tree_built 1
 # detailed routing runs on its own thread count (a setting of its stage)
 set_thread_count $::env(ROUTE_THREADS)
@@ -74,7 +75,11 @@ proc detailed_placement {args} {
 
 remove_fillers
 global_route -start_incremental
-# Useful skew first (flow/skew.tcl), on the extracted parasitics read above: a register short at its input
+# Clock slew first (flow/clock_slew.tcl): register and SRAM clock pins over 57 ps at the slow corner, 3 ps
+# under the typical corner's limit (long leaf wires slew about 5% less at the typical corner), get a larger
+# driver or a repeater. Their cells are among the changed ones below, legalized and routed again.
+set clock_touched [repair_clock_slew clk 57.0 $build/${eco_output}_clock_slew.rpt]
+# Useful skew next (flow/skew.tcl), on the extracted parasitics read above: a register short at its input
 # with slack after it is clocked later, one short after it with slack at its input earlier. The repairs
 # below then mend any hold that the moves leave short, the scan inputs' too, which the moves do not judge.
 set skew_touched [useful_skew clk 10.0 10.0 6 80.0 [lindex [read_list clock_buffers] 0] ${eco_output}_skew \
@@ -88,6 +93,10 @@ set skew_touched [useful_skew clk 10.0 10.0 6 80.0 [lindex [read_list clock_buff
 # which a routed database read from disk does not have (RSZ-0074 in a probe).
 repair_design_with_scan_enable
 repair_setup_and_hold 0 0 "" 20
+# Scan inputs get 5 ps of hold margin of their own: on the closing run with useful skew (runs/closing-skew.rst)
+# the second round mended them to 0 ps on its estimate and the final extraction read -0.948 ps at five SI
+# pins once the new buffers were routed. A buffer in front of an SI pin delays the shift path alone.
+repair_scan_hold 5.0 ""
 report_electrical $build/${eco_output}_repaired_electrical.rpt
 
 set changed {}
@@ -100,7 +109,7 @@ foreach inst [$block getInsts] {
 puts "ECO round: [dict size $changed] cells added or resized, [llength $skew_touched] clock nets with moved loads"
 
 # legalize the changed cells alone and route their nets again, and the clock nets whose loads moved
-set rerouted [expr {[dict size $changed] || [llength $skew_touched]}]
+set rerouted [expr {[dict size $changed] || [llength $skew_touched] || [llength $clock_touched]}]
 if {$rerouted} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -123,7 +132,7 @@ if {$rerouted} {
       }
     }
   }
-  foreach name $skew_touched {
+  foreach name [concat $skew_touched $clock_touched] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
       dict set touched $name $net

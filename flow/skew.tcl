@@ -49,6 +49,40 @@ proc skew_hold_after {clock_pin} {
   return $worst
 }
 
+# distance in um from a box's origin to the nearest pin of NET (its driver or a load)
+proc skew_tap_distance {net box units} {
+  set nearest INF
+  foreach iterm [$net getITerms] {
+    set other [[$iterm getInst] getBBox]
+    set distance [expr {(abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])) / double($units)}]
+    set nearest [expr {min($nearest, $distance)}]
+  }
+  return $nearest
+}
+
+# worst slew at the slow corner over the loads of NET, in ps
+proc skew_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew ne "INF"} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# Clock pins may see at most 60 ps of slew at the typical corner (the specification's limit for ASAP7 as
+# signoff's clocks check reads it). On the closing run with useful skew (runs/closing-skew.rst) a register hung
+# on a tree net whose driver stood up to 80 um away saw 92.5 ps at the slow corner and 87.9 ps at the typical
+# one, the block's worst clock pin. A net is taken only if one of its pins stands within SKEW_TAP_UM of the
+# register, so that the new wire is a short stub, and if its loads see at most SKEW_NET_SLEW_PS at the slow
+# corner before the move, which leaves room for the stub and the added loads.
+set ::skew_tap_um 20.0
+set ::skew_net_slew_ps 45.0
+
 # earliest net up the register's own clock branch, through clock buffers, that the move may take
 # Returns the net, or NULL, and the arrivals gained at the slow and fast corners.
 proc skew_upstream_net {pin want balance hold_room reach} {
@@ -76,8 +110,12 @@ proc skew_upstream_net {pin want balance hold_room reach} {
     set source_box [[$source getInst] getBBox]
     set distance [expr {(abs([$source_box xMin] - [$box xMin]) + abs([$source_box yMin] - [$box yMin])) / double($units)}]
     if {$distance > $reach} break
-    set best [list $upstream $gain_slow $gain_fast]
-    if {$gain_slow >= $want} break
+    # a net too far from the register, or already near the clock slew limit, is passed over, and the walk
+    # goes on up the branch, where a net may pass both tests
+    if {[skew_tap_distance $upstream $box $units] <= $::skew_tap_um && [skew_net_slew $upstream] <= $::skew_net_slew_ps} {
+      set best [list $upstream $gain_slow $gain_fast]
+      if {$gain_slow >= $want} break
+    }
     set net $upstream
   }
   return $best
@@ -139,9 +177,10 @@ proc useful_skew {clock_name setup_margin hold_margin max_buffers reach cell tag
       set hold_out [skew_hold_after $pin]
       lassign [skew_upstream_net $pin $want $balance [expr {$hold_out - $hold_margin}] $reach] net gain_slow gain_fast
       if {$net eq "NULL"} continue
-      # a net takes at most eight moved registers, so that its slew stays near the tree's
+      # a net takes at most four moved registers, so that its slew stays near the tree's: the slew test above
+      # reads the net before any move
       set name [$net getName]
-      if {[dict exists $added_loads $name] && [dict get $added_loads $name] >= 8} continue
+      if {[dict exists $added_loads $name] && [dict get $added_loads $name] >= 4} continue
       dict incr added_loads $name
       dict set earlier $pin $net
       lappend lines [format "%s earlier onto %s, %.1f ps (%.1f at fast): setup in %.1f out %.1f, hold out %.1f" \
