@@ -89,11 +89,31 @@ proc clock_pins_over {clock_name bound} {
   return $over
 }
 
+# The chains of flow/trim.tcl are named by a serial that starts again in each session, so a second ECO round
+# would name a repeater or a delay buffer as the first round did (on the fourth closing build the second round
+# stopped on it). The serial skips names that the database already holds; in the first round it skips none.
+proc clock_serial_skip {tag count} {
+  set block [ord::get_db_block]
+  while {1} {
+    set taken 0
+    for {set i 1} {$i <= $count} {incr i} {
+      set name trim_${tag}_[expr {$::trim_serial + $i}]
+      if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+        set taken 1
+        break
+      }
+    }
+    if {!$taken} return
+    incr ::trim_serial
+  }
+}
+
 # one repeater in front of some clock pins of one net (flow/trim.tcl), moved to the centre of the pins
 # themselves, since an SRAM's clock pin lies far from its origin
 proc clock_repeater {pins cell} {
   set iterms [lmap pin $pins { sta::sta_to_db_pin [get_pins $pin] }]
   set net [[lindex $iterms 0] getNet]
+  clock_serial_skip clock_repeater 1
   set inst [lindex [insert_chain $pins 1 $cell clock_repeater] 0]
   set x 0
   set y 0
@@ -195,6 +215,7 @@ proc repair_clock_slew {clock_name bound report} {
     set after [tcl::mathfunc::max {*}[lmap pin $pins { pin_arrival $pin max }]]
     set count [expr {int(round(($before - $after) / $slow_delay))}]
     if {$count > 0} {
+      clock_serial_skip clock_slew $count
       foreach buffer [insert_chain [list [$inst getName]/A] $count $cell clock_slew] {
         dict set nets [[[$buffer findITerm Y] getNet] getName] 1
       }
