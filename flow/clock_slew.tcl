@@ -15,8 +15,8 @@
 # - the pins still over BOUND get a repeater: the smallest clock buffer of the list that keeps them 10 ps under
 #   BOUND, at the centre of the pins, one for each group of at most 12 pins within 40 um of each other, which
 #   then drives a short wire; the long wire ends at the repeater's input, which no clock pin check reads.
-#   Where the repeater brings the pins earlier, delay buffers in front of it give back their arrival; where
-#   it makes them later, the round's useful skew and repairs that follow take that into account.
+#   The pins' new arrival is read at the next extraction; the round's useful skew and repairs that follow see
+#   it only as an estimate without the new wires.
 # The round legalizes the new and resized cells and routes their nets again.
 
 # worst slew at the slow corner over the input pins of a net, in ps
@@ -90,7 +90,7 @@ proc clock_pins_over {clock_name bound} {
 }
 
 # The chains of flow/trim.tcl are named by a serial that starts again in each session, so a second ECO round
-# would name a repeater or a delay buffer as the first round did (on the fourth closing build the second round
+# would name a repeater as the first round did (on the fourth closing build the second round
 # stopped on it). The serial skips names that the database already holds; in the first round it skips none.
 proc clock_serial_skip {tag count} {
   set block [ord::get_db_block]
@@ -203,33 +203,16 @@ proc repair_clock_slew {clock_name bound report} {
       incr repeaters
     }
   }
-  # A repeater can bring its pins earlier: the arrival at the far end of a long wire counts half of a slow
-  # ramp. On the tree stage's database of flow 509ea9a (placement parasitics) the repeater of u_slice_0.u_subbank_2's SRAM
-  # took its lead over its registers from 72.5 to 211.1 ps at the slow corner, and its address inputs 65.8 ps
-  # short of setup. Delay buffers in front of the repeater give such pins back their latest arrival at the
-  # slow corner, to within half a buffer, so that the leads and the skew that the tree stage set stay.
-  lassign [skew_buffer_delays $cell] slow_delay fast_delay
-  set delays 0
+  # No delay buffers give back an arrival that a repeater seems to bring forward: the arrival after it is read
+  # without the long wire, which the extraction no longer ties to the repeater's input. On the fourth closing
+  # build's first round the repeater of u_slice_0.u_subbank_2's SRAM read 594.2 -> 426.8 ps at the slow corner
+  # and took six delay buffers, and the round's extraction put the SRAM at 745.3 ps, 75.0 ps after its
+  # registers: the repeater itself had moved it about 7 ps later.
   foreach entry $placed {
     lassign $entry inst pins before net
     set after [tcl::mathfunc::max {*}[lmap pin $pins { pin_arrival $pin max }]]
-    set count [expr {int(round(($before - $after) / $slow_delay))}]
-    if {$count > 0} {
-      clock_serial_skip clock_slew $count
-      foreach buffer [insert_chain [list [$inst getName]/A] $count $cell clock_slew] {
-        dict set nets [[[$buffer findITerm Y] getNet] getName] 1
-      }
-      incr delays $count
-    }
-    lappend lines [format "%s: %s in front of %d pins of %s, latest arrival %.1f -> %.1f ps at the slow corner, %d delay buffers" \
-      [$inst getName] [[$inst getMaster] getName] [llength $pins] $net $before $after [expr {max(0, $count)}]]
-  }
-  foreach name $resized {
-    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        dict set nets [[$iterm getNet] getName] 1
-      }
-    }
+    lappend lines [format "%s: %s in front of %d pins of %s, latest arrival %.1f ps at the slow corner (%.1f ps without the wire)" \
+      [$inst getName] [[$inst getMaster] getName] [llength $pins] $net $before $after]
   }
   # an estimate only: the new nets have no wires yet, and the round's next extraction reads them
   set left [clock_pins_over $clock_name $bound]
@@ -241,7 +224,7 @@ proc repair_clock_slew {clock_name bound report} {
   puts $out [format "# clock nets over %.1f ps of slew at the slow corner, and their drivers" $bound]
   puts $out [join $lines \n]
   close $out
-  puts [format "clock slew %s: %d drivers resized, %d repeaters in front of %d pins over %.1f ps, %d delay buffers" \
-    $clock_name [llength $resized] $repeaters [llength [concat {*}[dict values $groups]]] $bound $delays]
+  puts [format "clock slew %s: %d drivers resized, %d repeaters in front of %d pins over %.1f ps" \
+    $clock_name [llength $resized] $repeaters [llength [concat {*}[dict values $groups]]] $bound]
   return [dict keys $nets]
 }
