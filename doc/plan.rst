@@ -456,7 +456,23 @@ bound, since the round's scan-input repair mends them in front of the SI pin alo
 move, since the port budgets count from the mean arrival at them. The moves' timing is not an extraction: the
 nets whose loads moved have no wires until the round routes them. On the closing run the two rounds moved 533
 registers later and 81 earlier, and the final stage read -45.1 ps (TNS -1,305 ps) where the same route had
-ended at -119.9 ps (TNS -6,273 ps) without them (runs/closing-skew.rst).
+ended at -119.9 ps (TNS -6,273 ps) without them (runs/closing-skew.rst). An earlier move takes a net only if one
+of its pins lies within 20 um of the register and its loads see at most 45 ps at SS, and a net takes at most four
+moved registers: on the closing run a register hung on a net whose driver stood 80 um away saw 87.9 ps of clock
+slew at TT, the block's worst clock pin.
+
+Before the useful skew, each round repairs clock slew (``flow/clock_slew.tcl``). Every register's clock pin may see
+at most 60 ps at TT, and the resizer leaves clock nets alone. Register and SRAM clock pins over 57 ps at SS get a
+larger driver of their own kind, and where none helps, a repeater at the centre of the pins, at most 12 within
+40 um. The long wires of the tree's leaves and of the SRAM branches end at the repeaters' inputs, which no clock
+pin limit reads. On the first ECO round of the fourth closing build, 241 pins were over 57 ps at SS on the route's
+extraction, the SRAM pins up to 481.8 ps behind BUFx12 drivers, the largest clock buffer; with 46 repeaters no
+register clock pin was over 55 ps at TT on the round's extraction, while eleven SRAM clock pins stayed at 66.8 to
+193.2 ps behind their repeaters (runs/closing-clock-slew.rst). A repeater
+moves its pins' arrival, and the round reads the new arrival only as an estimate without the long wire, so it puts
+no delay buffers in to give an arrival back: on that round such buffers, sized on the estimate, put three SRAMs
+after their registers (lead -75.0 ps at SS).
+Scan inputs get 5 ps of hold margin of their own in each round.
 
 Floorplan
 ---------

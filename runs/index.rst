@@ -561,3 +561,13 @@ area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows u
      - 0
      - first ECO round 356 violations left after three route attempts; second ECO round 0
      - 43,960
+   * - :doc:`closing-clock-slew`, fourth closing build from an empty folder: clock slew repair in both ECO rounds
+       (flows 6d85e08 and 5436390); SRAM leads broken by the first round's delay buffers, not a sign-off candidate
+     - 8b9771c
+     - final, timing checks of signoff only
+     - -71.6
+     - -2,726
+     - -42.1
+     - 0
+     - first ECO round 218 violations left after two route attempts; second ECO round 0
+     - 44,014

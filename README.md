@@ -26,12 +26,21 @@ layout and timing check pass. Open, each under its row in signoff/pending with i
 (-45.11 ps at SS, 81 endpoints; -119.89 ps and 247 endpoints without the useful skew), hold (-0.948 ps at FF, 5
 endpoints), electrical slew (97 pins over at SS) and clock slew (87.9 ps at TT against 60).
 
+A fourth closing build (runs/closing-clock-slew.rst) ran `make flow` from an empty build folder: the stages up to the
+route repeat the second closing build's, and its ECO rounds repair clock slew before the useful skew (flows of
+commits 6d85e08 and 5436390). On the first round's extraction no register clock pin was over 55 ps at TT (probe),
+but delay buffers that the first round sized on an estimate without the long wires put five SRAMs after their
+registers; commit 5436390 takes them out, and the first round has not been run again with it. That build's final
+database (setup -71.6 ps, hold -42.1 ps at SRAM inputs) is no candidate for sign-off and was judged by signoff's
+timing checks alone; the whole sign-off run stands on the closing run above.
+
 Figures in this file come from the run records named with them. The closing run's figures are from the flow of
 commit ba3ede2 on the route of the flows of commits cf1dd71 and 56b56fa (runs/closing-skew.rst); the second
 closing build's, the same route without the useful skew, from those flows (runs/closing-sized.rst); the first
 closing build's from the flow of commit 1fde3e8 on the global route of flow 739ad32 (runs/closing-routed.rst); the
 first full pass is flow 2a906c8 on RTL 21345dd. All closing figures are on RTL 8b9771c. The records and documents
-were last brought up to date at the commit that lands them, after commit ba3ede2.
+were last brought up to date at the commit that lands them, after commit 5436390; the fourth closing build's figures
+are from commits 6d85e08 (first ECO round) and 5436390 (second ECO round and final stage) on RTL 8b9771c.
 
 ## RTL freeze
 
@@ -172,6 +181,14 @@ and the plan's Size section says where the rest lies.
   between its two slacks and within 10 ps of hold at FF. On the same route: setup -119.89 -> -45.11 ps (TNS -6.49
   -> -1.47 ns, 247 -> 81 endpoints); hold -0.256 -> -0.948 ps, clock slew 79.4 -> 87.9 ps at TT and slew misses at
   SS 33 -> 97, which are open below.
+- Clock slew repair in the ECO rounds (runs/closing-clock-slew.rst, commits 6d85e08, bf70b5f and 5436390): register
+  and SRAM clock pins over 57 ps at SS get a larger driver or, where none helps, a repeater at their centre, so
+  that the tree's long leaf wires and the SRAM branch wires end at repeater inputs. On the fourth closing build's
+  first round, 241 pins were over 57 ps at SS on the route's extraction (SRAM pins up to 481.8 ps); on the round's
+  own extraction no register clock pin was over 55 ps at TT (probe), while eleven SRAM clock pins stayed at 66.8 to
+  193.2 ps behind their repeaters. The useful skew's earlier moves take
+  a net only within 20 um of one of its pins and with its loads at most 45 ps at SS, and scan inputs get 5 ps of
+  hold margin.
 
 ## Open items
 
@@ -191,7 +208,12 @@ Each miss below stands in signoff/pending with its figure and cause; the figures
 - Hold: -0.948 ps at FF (5 endpoints), a scan shift path in slice 3's queues, after the second ECO round.
 - Clock slew: 87.9 ps at TT against 60 (98 clock pins); the worst is `table_request[140]_reg`, which the useful
   skew hung on a tree net up to 80 um away without judging the new wire's slew. Without the useful skew: 79.4 ps,
-  94 pins, not yet traced one by one.
+  94 pins. The fourth closing build traced them to long leaf wires of BUFx12 and BUFx8 drivers and repaired them
+  with repeaters in its ECO rounds (no register clock pin over 55 ps at TT on its first round's extraction, probe);
+  the ECO rounds with the clock slew repair as the flow now makes it (commit 5436390) have not run.
+- Fourth closing build: the first ECO round's delay buffers, since taken out, put five SRAMs after their registers
+  (leads down to -98.4 ps at SS on its final database) and left hold -42.1 ps at SRAM inputs and setup -71.6 ps.
+  The next build runs the ECO rounds again from its route, whose database that build's folder holds.
 - Electrical: 97 slew misses at SS (worst 0.442 ns), 97 at TT and 130 at FF, against 33, 41 and 68 on the same
   route without the useful skew; not yet traced.
 - SRAM clock branches: the branch buffer stands at the tree net's pin nearest the SRAM and drives the rest of the
@@ -199,14 +221,18 @@ Each miss below stands in signoff/pending with its figure and cause; the figures
   clock pin, which sees 481.8 ps of slew at SS, and eleven of the twenty SRAM clock pins are over 100 ps. No check
   of the flow or of signoff reads these pins' slew (signoff's clock slew check counts 14,636 of the 14,656 clock
   pins). SRAM leads 43.8 to 141.3 ps at SS, past the plan's ceiling of 100 ps, with 4 hold buffers on SRAM inputs
-  against none for review finding R10.
+  against none for review finding R10. The ECO repeaters of the fourth closing build did not mend these pins:
+  eleven SRAM clock pins still read 66.8 to 193.2 ps at TT behind their repeaters, not yet traced, and a second
+  repeater in the second round moved each SRAM later. The branch buffer belongs at the SRAM's pin, where the tree
+  stage picks the SRAM's lead (`flow/sram_branch.tcl`), which needs a build from the tree stage.
 - Port registers: `clk` port registers 36.5 ps off their mean at SS; signoff's clocks check passes at its bar of
   50 ps, the own check fails at its bar of 30 ps.
 - Correlation: RC CHECK FAIL (C 8 to 13% off the fit on M2, M3, M4 and M7, clock wire estimate 15% low in R),
   SLACK CHECK FAIL (mean -33.6 ps, 41% within 25 ps), on the route that this closing run shares with the second
   closing build. The margin table passes.
 - The ECO rounds' route stops on pins of unchanged cells without an access point (DRT-1231): the first round took
-  three attempts, the most that the flow allows, and left 356 violations, which the second round cleared. A
+  three attempts, the most that the flow allows, and left 356 violations, which the second round cleared (on the
+  fourth closing build two attempts, 218 violations left for 60 passes). A
   one-round flow would have handed them over, and a fourth such pin would stop the stage.
 - Read again, a stage's database times up to 22 ps worse on port paths than the stage reported, because the SDC's
   reference register for the port budgets is picked anew at each read.
