@@ -468,7 +468,8 @@ larger driver of their own kind, and where none helps, a repeater at the centre 
 pin limit reads. On the first ECO round of the fourth closing build, 241 pins were over 57 ps at SS on the route's
 extraction, the SRAM pins up to 481.8 ps behind BUFx12 drivers, the largest clock buffer; with 46 repeaters no
 register clock pin was over 55 ps at TT on the round's extraction, while eleven SRAM clock pins stayed at 66.8 to
-193.2 ps behind their repeaters (runs/closing-clock-slew.rst). A repeater
+193.2 ps behind their repeaters; on that build's final database signoff's clocks check read 46.0 ps at TT
+(runs/closing-clock-slew.rst). A repeater
 moves its pins' arrival, and the round reads the new arrival only as an estimate without the long wire, so it puts
 no delay buffers in to give an arrival back: on that round such buffers, sized on the estimate, put three SRAMs
 after their registers (lead -75.0 ps at SS).

@@ -191,7 +191,8 @@ Signoff's timing checks
 -----------------------
 
 ``signoff run signoff/lpm.toml -j 8 --only slack,clocks,electrical --out build/signoff/timing`` on the final
-database (the whole run was not made on this build; runs/signoff.csv stays at :doc:`closing-skew`):
+database, 05:43 to 06:16 (33 min; the whole run was not made on this build, and
+runs/signoff.csv stays at :doc:`closing-skew`). Its verdict, SIGNOFF FAIL, came from the pending row of clock slew (under clocks below):
 
 - slack: setup -71.62 ps at SS, 164 of 32,326 endpoints, 3.28 ns in all (``table_request[140]_reg`` into
   ``u_slice_3.g_queue[1].u_queue.head_subbank[0]_reg``); hold -42.13 ps at FF, 111 endpoints, 1.08 ns in all, at
@@ -200,7 +201,10 @@ database (the whole run was not made on this build; runs/signoff.csv stays at :d
   the worst the same pin and figure as there: 0.442 ns at SS at an OR3 input in slice 1's queue 1, behind a BUFx2.
   It comes from what the two builds share: the route, or the first round's electrical repair, which read the same
   extraction in both; not yet traced.
-- clocks: CLOCKS_RESULT
+- clocks: clock slew 46.0 ps at TT (limit 60), every clock pin that the check counts under the limit in both
+  modes, against 87.9 ps and 98 pins over on the closing run with useful skew; the check failed only on the
+  pending row for clock slew, which had nothing left to cover and is removed. Port registers 38.6 ps off the mean
+  (its bar 50 ps).
 
 Own checks (``make final-checks``): CHECK PASS (SLVT 13.1%, 14,080 of 107,277 cells), SCAN PASS, XCHECK PASS and
 MARGIN PASS; CLOCK FAIL (``clk`` port registers 38.6 ps off the mean of all registers at SS at

@@ -32,7 +32,9 @@ commits 6d85e08 and 5436390). On the first round's extraction no register clock 
 but delay buffers that the first round sized on an estimate without the long wires put five SRAMs after their
 registers; commit 5436390 takes them out, and the first round has not been run again with it. That build's final
 database (setup -71.6 ps, hold -42.1 ps at SRAM inputs) is no candidate for sign-off and was judged by signoff's
-timing checks alone; the whole sign-off run stands on the closing run above.
+timing checks alone (`--only slack,clocks,electrical`): clock slew 46.0 ps at TT against 60, where the closing run
+above read 87.9 ps, so the pending row of clock slew is gone; slack and electrical stay open. The whole sign-off
+run stands on the closing run above.
 
 Figures in this file come from the run records named with them. The closing run's figures are from the flow of
 commit ba3ede2 on the route of the flows of commits cf1dd71 and 56b56fa (runs/closing-skew.rst); the second
@@ -86,7 +88,7 @@ SRAM's typical-only model with a 10% derate, so they are estimates where a path 
 | SLVT share | at most 32% of cells | 13.2% (14,049 of 106,659 cells), closing run | runs/closing-skew.rst |
 | signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check and signoff's routing check), closing run | runs/closing-skew.rst |
 | static IR drop | at most 3% per rail | closing run, signoff: VDD 1.57% (11.0 mV at `u_slice_3.u_subbank_3`), VSS 1.73% (12.1 mV), feed points at the 50 um bump pitch; SRAM power is the specification's estimate, so the drop is an estimate | runs/closing-skew.rst |
-| slew | 0.32 ns | fail. Closing run, signoff: 97 pins over at SS (worst 0.442 ns at far loads in slice 1's queue 1), 97 at TT, 130 at FF, against 33, 41 and 68 without the useful skew, not yet traced; clock slew 87.9 ps at TT against 60 (98 of 14,636 clock pins; worst at a register that the useful skew moved) | runs/closing-skew.rst, runs/closing-sized.rst |
+| slew | 0.32 ns | fail. Closing run, signoff: 97 pins over at SS (worst 0.442 ns at far loads in slice 1's queue 1), 97 at TT, 130 at FF, against 33, 41 and 68 without the useful skew, not yet traced; clock slew 87.9 ps at TT against 60 (98 of 14,636 clock pins; worst at a register that the useful skew moved). Fourth closing build: 96 slew pins over at SS with the same worst pin; clock slew 46.0 ps at TT, passed by signoff's clocks check | runs/closing-skew.rst, runs/closing-sized.rst, runs/closing-clock-slew.rst |
 | instances | about 50,000 (estimate) | 90,638 cells after synthesis, 106,659 on the closing run's final database (fillers and taps left out) | runs/closing-skew.rst |
 | bench coverage | 90% of lines and branches | passed in the closing run's sign-off | runs/closing-skew.rst |
 | mutants | 26 of 30, 14 of 20 in control logic | passed in the closing run's sign-off; four survivors in `lpm_merge` (runs/mutants-first.rst) | runs/closing-skew.rst |
@@ -186,7 +188,7 @@ and the plan's Size section says where the rest lies.
   that the tree's long leaf wires and the SRAM branch wires end at repeater inputs. On the fourth closing build's
   first round, 241 pins were over 57 ps at SS on the route's extraction (SRAM pins up to 481.8 ps); on the round's
   own extraction no register clock pin was over 55 ps at TT (probe), while eleven SRAM clock pins stayed at 66.8 to
-  193.2 ps behind their repeaters. The useful skew's earlier moves take
+  193.2 ps behind their repeaters; on its final database signoff's clocks check read 46.0 ps at TT (limit 60). The useful skew's earlier moves take
   a net only within 20 um of one of its pins and with its loads at most 45 ps at SS, and scan inputs get 5 ps of
   hold margin.
 
@@ -196,7 +198,8 @@ Each miss below stands in signoff/pending with its figure and cause; the figures
 (runs/closing-skew.rst) unless another run is named. Closure of the block is open (not signed off), and release
 1.0 waits for a closing run that signs off.
 
-- Sign-off: SIGNOFF OPEN on the closing run; slack, clocks and electrical stay open. A whole run takes about
+- Sign-off: SIGNOFF OPEN on the closing run; slack, clocks and electrical stay open there. Since the pending row
+  of clock slew is gone, a whole run on that closing run's database would now fail its clocks check. A whole run takes about
   45 minutes at 11 jobs, and it cannot share the machine with a detailed route (37 to 42 GB).
 - Setup: -45.11 ps at SS (81 endpoints), from `table_request[140]_reg` into slice 3's queue 1 heads. The ECO
   rounds' useful skew already moved the two clocks 50 ps apart in the path's favour; the data path is about
@@ -209,8 +212,9 @@ Each miss below stands in signoff/pending with its figure and cause; the figures
 - Clock slew: 87.9 ps at TT against 60 (98 clock pins); the worst is `table_request[140]_reg`, which the useful
   skew hung on a tree net up to 80 um away without judging the new wire's slew. Without the useful skew: 79.4 ps,
   94 pins. The fourth closing build traced them to long leaf wires of BUFx12 and BUFx8 drivers and repaired them
-  with repeaters in its ECO rounds (no register clock pin over 55 ps at TT on its first round's extraction, probe);
-  the ECO rounds with the clock slew repair as the flow now makes it (commit 5436390) have not run.
+  with repeaters in its ECO rounds: clock slew 46.0 ps at TT on its final database by signoff's clocks check, so
+  the pending row is gone. A build whose other figures sign off has yet to show it again: the ECO rounds with the
+  repair as the flow now makes it (commit 5436390) have not run.
 - Fourth closing build: the first ECO round's delay buffers, since taken out, put five SRAMs after their registers
   (leads down to -98.4 ps at SS on its final database) and left hold -42.1 ps at SRAM inputs and setup -71.6 ps.
   The next build runs the ECO rounds again from its route, whose database that build's folder holds.
