@@ -211,12 +211,23 @@ MARGIN PASS; CLOCK FAIL (``clk`` port registers 38.6 ps off the mean of all regi
 ``u_merge_0.response_length[3]_reg``, 28.7 ps at FF, bar 30 ps); RC FAIL and SLACK FAIL with the second closing
 build's figures, since the route is that build's.
 
+Where the SRAM repeaters stand
+------------------------------
+
+A probe on the final database (the clock pin of each SRAM against the cell that drives it) found the cause of the
+SRAM clock pins' slew. Every SRAM clock pin lies on the SRAM's north edge: at y 265.3 um for the north row, by the
+die's edge, and at y 132.9 um for the south row, under the channel. The repeaters were put at the pins and the
+round's legalization moved them to the nearest free row site: 86.2 to 90.6 um away for eleven of them, south of the
+SRAM (``trim_clock_repeater_48`` of ``u_slice_0.u_subbank_2`` 76.6 um to the west). Each then drives a wire as long
+as the one it was meant to cut. The tree's own branch buffers stand 3.5 to 19.6 um from the pins of the SRAMs that
+got no repeater.
+
 What the next build takes
 -------------------------
 
 - The ECO rounds run again from this build's route with the flow of commit 5436390, which puts no delay buffers in.
-- The SRAM clock pins need their branch buffer at the pin, which the tree stage picks with the SRAM's lead, and a
-  trace of why a repeater next to the SRAM left 66.8 to 193.2 ps at its pin.
+- The SRAM clock pins need their branch buffer at a free site by the pin, picked with the SRAM's lead at the tree
+  stage; the ECO repeater, left to legalization, stood up to 90.6 um away.
 - The slew misses are traced on the route stage's database and the first round's repairs, since the worst one is
   the same on both builds.
 
