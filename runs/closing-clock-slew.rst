@@ -217,7 +217,7 @@ Where the SRAM repeaters stand
 A probe on the final database (the clock pin of each SRAM against the cell that drives it) found the cause of the
 SRAM clock pins' slew. Every SRAM clock pin lies on the SRAM's north edge: at y 265.3 um for the north row, by the
 die's edge, and at y 132.9 um for the south row, under the channel. The repeaters were put at the pins and the
-round's legalization moved them to the nearest free row site: 86.2 to 90.6 um away for eleven of them, south of the
+round's legalization moved them to the nearest free row site: 86.2 to 90.6 um away for ten of them, south of the
 SRAM (``trim_clock_repeater_48`` of ``u_slice_0.u_subbank_2`` 76.6 um to the west). Each then drives a wire as long
 as the one it was meant to cut. The tree's own branch buffers stand 3.5 to 19.6 um from the pins of the SRAMs that
 got no repeater.

@@ -226,8 +226,8 @@ Each miss below stands in signoff/pending with its figure and cause; the figures
   of the flow or of signoff reads these pins' slew (signoff's clock slew check counts 14,636 of the 14,656 clock
   pins). SRAM leads 43.8 to 141.3 ps at SS, past the plan's ceiling of 100 ps, with 4 hold buffers on SRAM inputs
   against none for review finding R10. The ECO repeaters of the fourth closing build did not mend these pins:
-  eleven SRAM clock pins still read 66.8 to 193.2 ps at TT behind their repeaters, which legalization had moved
-  86 to 91 um from the pins (the pins lie on the SRAMs' north edges, away from free rows), and a second
+  eleven SRAM clock pins still read 66.8 to 193.2 ps at TT behind their repeaters, which legalization had moved up
+  to 90.6 um from the pins (the pins lie on the SRAMs' north edges, away from free rows), and a second
   repeater in the second round moved each SRAM later. The branch buffer belongs at the SRAM's pin, where the tree
   stage picks the SRAM's lead (`flow/sram_branch.tcl`), which needs a build from the tree stage.
 - Port registers: `clk` port registers 36.5 ps off their mean at SS; signoff's clocks check passes at its bar of
