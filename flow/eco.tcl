@@ -141,6 +141,17 @@ if {$rerouted} {
       dict set touched $name $net
     }
   }
+  # The scan-enable nets are routed again as well. On the fifth closing build the round's detailed route
+  # stopped three times on a register's SE pin without an access point (DRT-1231), each time on an
+  # untouched scan-enable net, a new one after each retry; OpenROAD's pin access alone found a preferred
+  # access point on each of those pins. With every scan-enable net's wires destroyed on the same
+  # legalized database, the route passed (runs/closing-eco-route.rst).
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [set net [$iterm getNet]] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
