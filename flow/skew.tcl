@@ -11,7 +11,8 @@
 # the register's worse side gains and its better side stays at least as good, and the hold slack on the
 # side that loses keeps HOLD_MARGIN ps at the delay measured for the move at the fast corner; scan inputs
 # are left to the round's scan-input hold repair, which mends them without touching a functional path. Port
-# registers keep their arrival, since the port budgets count from the mean arrival at them.
+# registers keep their arrival, since the port budgets count from the mean arrival at them, and so does the
+# register whose clock pin the SDC takes as the reference of those budgets.
 
 # delay of one clock buffer of CELL on the trim chains: median at the slow corner (setup) and the upper
 # quartile at the fast corner (hold), so that a move is judged short for setup and long for hold
@@ -147,6 +148,21 @@ proc useful_skew {clock_name setup_margin hold_margin max_buffers reach cell tag
   set fixed {}
   foreach register [concat {*}[dict values [port_registers]]] {
     dict set fixed $register 1
+  }
+  # The SDC's reference register for the port budgets keeps its arrival too: every port's input and
+  # output delay counts from its clock pin, which the SDC picks once, when it is read. On the fifth
+  # closing build the second round moved that register 77.0 ps earlier (40.0 ps at FF), every input port
+  # then read hold 40 ps worse, the hold repair put 1,932 buffers on 941 endpoints, most of them on port
+  # inputs, and the final stage, which picks the reference again, read -188.9 ps at port inputs
+  # (runs/closing-eco-route.rst).
+  set references [lmap key [array names ::clock_arrival::chosen $clock_name,*] { set ::clock_arrival::chosen($key) }]
+  if {![llength $references]} {
+    error "useful skew: the SDC names no reference register of $clock_name"
+  }
+  foreach pin $references {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    dict set fixed $register 1
+    puts "useful skew $clock_name: reference register $register keeps its arrival"
   }
   set later {}
   set earlier {}
