@@ -456,8 +456,12 @@ earlier net of its own branch, up through clock buffers only, so that it stays b
 stops at half the gap between the register's two slacks, so that its better side stays at least as good as its
 worse side becomes, and keeps 10 ps of hold slack at the fast corner on the side that loses, at the delay of a
 clock buffer measured on the trim chains (26.5 ps at SS, 16.6 ps at FF). Scan shift paths are left out of that
-bound, since the round's scan-input repair mends them in front of the SI pin alone, and port registers do not
-move, since the port budgets count from the mean arrival at them. The moves' timing is not an extraction: the
+bound, since the round's scan-input repair mends them in front of the SI pin alone. Port registers do not
+move, since the port budgets count from the mean arrival at them, and neither does the register whose clock pin
+the SDC takes as those budgets' reference when it is read: on the fifth closing build a second round that moved it
+40 ps earlier at FF made every input port 40 ps worse in hold, and the round's 1,932 hold buffers, most of them on
+port inputs, cost up to 188.9 ps of setup once the final stage had picked another reference
+(runs/closing-eco-route.rst). The moves' timing is not an extraction: the
 nets whose loads moved have no wires until the round routes them. On the closing run the two rounds moved 533
 registers later and 81 earlier, and the final stage read -45.1 ps (TNS -1,305 ps) where the same route had
 ended at -119.9 ps (TNS -6,273 ps) without them (runs/closing-skew.rst). An earlier move takes a net only if one
@@ -478,6 +482,11 @@ moves its pins' arrival, and the round reads the new arrival only as an estimate
 no delay buffers in to give an arrival back: on that round such buffers, sized on the estimate, put three SRAMs
 after their registers (lead -75.0 ps at SS).
 Scan inputs get 5 ps of hold margin of their own in each round.
+
+Each round routes every scan-enable net again with the changed nets. The router's incremental mode stopped three
+times on the fifth closing build on a register SE pin without an access point (DRT-1231), each time on a scan-enable
+net that the round had not changed and that OpenROAD's pin access alone served; with all 1,028 scan-enable nets
+routed again, both rounds converged in one attempt, in 43 and 40 minutes on 8 threads (runs/closing-eco-route.rst).
 
 Floorplan
 ---------

@@ -582,3 +582,24 @@ area, which counts the twenty SRAMs (28,090 um2) with the standard cells. Rows u
      - 0
      - route 0 violations in seven passes
      - not read
+   * - :doc:`closing-eco-route`, fifth closing build's ECO rounds with every scan-enable net routed again (flow
+       752bc87 from the route of flow 0b03d51); the second round moved the SDC's reference register for the port
+       budgets
+     - 8b9771c
+     - final, signoff's slack and electrical checks
+     - -188.9
+     - -32,698
+     - -26.8
+     - 0
+     - both ECO rounds 0 violations in one attempt each
+     - 44,135
+   * - :doc:`closing-eco-route`, the closing run: the fifth closing build's ECO rounds again with the SDC's
+       reference register held (flow edcd9f1 from the route of flow 0b03d51)
+     - 8b9771c
+     - final, whole sign-off run
+     - -33.7
+     - -895
+     - -28.4
+     - 0
+     - both ECO rounds 0 violations in one attempt each; signoff's DRC passes
+     - 43,993

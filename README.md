@@ -12,46 +12,35 @@ project's own Yosys and OpenROAD Tcl flow.
 The closing run's routed block, signal wires on M2 to M7 over the SRAM outlines, with the notch at the north-east
 kept free (runs/closing-skew.rst).
 
-**Not signed off.** The closing run (RTL 8b9771c) has been built by `make flow` to a routed, filled database and
-its GDS. Its tree, global route and route stages are those of the second closing build (flows cf1dd71 and 56b56fa,
-on the floorplan and placement of the first closing build; the detailed route converged to zero violations in 1 h
-1 min on 8 threads), and its two ECO rounds and final stage ran the flow of commit ba3ede2, where each round first
-moves register clock pins for useful skew. `signoff run signoff/lpm.toml --record` ran whole on that final
-database in 48 minutes at 11 jobs (runs/closing-skew.rst, runs/signoff.csv):
+**Not signed off.** The closing run is the fifth closing build (RTL 8b9771c), built by `make flow` from an empty
+build folder: the stages up to the route with the flow of commit 0b03d51 (runs/closing-margins.rst), then the two
+ECO rounds, the final stage and the GDS with the flow of commit edcd9f1 (runs/closing-eco-route.rst). Each ECO
+round routes every scan-enable net again, which ended the route's stops on register SE pins without an access
+point (DRT-1231), and the useful skew leaves the SDC's reference register for the port budgets where it is; both
+rounds' routes converged to zero violations in one attempt. `signoff run signoff/lpm.toml --record` ran whole on
+its final database at 11 jobs (runs/closing-eco-route.rst, runs/signoff.csv):
 
-    SIGNOFF OPEN lpm (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL lpm (not signed off): 26 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Routing, DRC, LVS, static IR drop (VDD 1.57%, VSS 1.73%), crossings, goals and every function, logic and other
-layout and timing check pass. Open, each under its row in signoff/pending with its figure and cause: setup
-(-45.11 ps at SS, 81 endpoints; -119.89 ps and 247 endpoints without the useful skew), hold (-0.948 ps at FF, 5
-endpoints), electrical slew (97 pins over at SS) and clock slew (87.9 ps at TT against 60).
+Routing, DRC, LVS, static IR drop (VDD 1.57%, VSS 1.73%), clocks (clock slew and port skew), crossings, goals and
+every function, logic and other layout and timing check pass. The run took 48 minutes and was judged against the
+pending rows as they stood before it, which named the previous closing run; hold at SS and TT, at SRAM pins, had no
+row and so failed. signoff/pending now lists each miss of this run with its figure and cause: setup -33.747 ps at
+SS (83 endpoints), hold -28.383 ps at FF, -7.942 ps at TT and -8.359 ps at SS in both modes, all at SRAM pins of
+SRAMs clocked too late or too early, and slew (159 pins over at SS).
 
-A fourth closing build (runs/closing-clock-slew.rst) ran `make flow` from an empty build folder: the stages up to the
-route repeat the second closing build's, and its ECO rounds repair clock slew before the useful skew (flows of
-commits 6d85e08 and 5436390). On the first round's extraction no register clock pin was over 55 ps at TT (probe),
-but delay buffers that the first round sized on an estimate without the long wires put five SRAMs after their
-registers; commit 5436390 takes them out, and the first round has not been run again with it. That build's final
-database (setup -71.6 ps, hold -42.1 ps at SRAM inputs) is no candidate for sign-off and was judged by signoff's
-timing checks alone (`--only slack,clocks,electrical`): clock slew 46.0 ps at TT against 60, where the closing run
-above read 87.9 ps, so the pending row of clock slew is gone; slack and electrical stay open. The whole sign-off
-run stands on the closing run above.
+The previous closing run (runs/closing-skew.rst: tree, global route and route of the second closing build, ECO
+rounds of commit ba3ede2) read SIGNOFF OPEN with setup -45.11 ps at SS, hold -0.948 ps at FF, 97 slew misses at SS
+and clock slew 87.9 ps at TT; its database is not kept. The fourth closing build (runs/closing-clock-slew.rst)
+showed clock slew repaired to 46.0 ps at TT by signoff's clocks check.
 
-A fifth closing build (runs/closing-margins.rst, flow of commit 0b03d51) runs `make flow` from an empty build folder
-with a setup margin at placement (275 ps) and the tree's and global route's margins set by the same rule (30 and
-35 ps), and with every stage margin and the slack correlation read over all 200 endpoints by name. It has been
-built through the route (0 violations), and its first ECO round stopped when its route met a third register pin
-without an access point (DRT-1231), so it has no final database, sign-off or own checks on a final database. On it the margin table
-passes (placement, the tree and global route lose 66.1, 25.8 and 15.5 ps) and the slack correlation fails (155 of
-the 200 endpoints within 25 ps, the farthest 116.6 ps worse at extraction).
-
-Figures in this file come from the run records named with them. The closing run's figures are from the flow of
-commit ba3ede2 on the route of the flows of commits cf1dd71 and 56b56fa (runs/closing-skew.rst); the second
-closing build's, the same route without the useful skew, from those flows (runs/closing-sized.rst); the first
-closing build's from the flow of commit 1fde3e8 on the global route of flow 739ad32 (runs/closing-routed.rst); the
-first full pass is flow 2a906c8 on RTL 21345dd. All closing figures are on RTL 8b9771c. The records and documents
-were last brought up to date at the commit that lands them, after commit f0aa4e3; the fourth closing build's figures
-are from commits 6d85e08 (first ECO round) and 5436390 (second ECO round and final stage) on RTL 8b9771c, and the
-fifth closing build's from commit 0b03d51 on RTL 8b9771c.
+Figures in this file come from the run records named with them. The closing run's figures are from commit 0b03d51
+up to the route and commit edcd9f1 from the ECO rounds on (runs/closing-margins.rst, runs/closing-eco-route.rst);
+the previous closing run's from the flow of commit ba3ede2 on the route of the flows of commits cf1dd71 and 56b56fa
+(runs/closing-skew.rst); the second closing build's, the same route without the useful skew, from those flows
+(runs/closing-sized.rst); the fourth closing build's from commits 6d85e08 and 5436390; the first full pass is flow
+2a906c8 on RTL 21345dd. All closing figures are on RTL 8b9771c. The records and documents were last brought up to
+date at the commit that lands them, after commit edcd9f1.
 
 ## RTL freeze
 
@@ -77,33 +66,32 @@ Changes after freeze:
 
 ## Targets and results
 
-Figures come from the runs named. The closing run (runs/closing-skew.rst) is the RTL of commit 8b9771c, built by
-the flows of commits cf1dd71 and 56b56fa to the route and of commit ba3ede2 from there, and judged by a whole
-`signoff run`; its timing and power rest on the
+Figures come from the runs named. The closing run is the fifth closing build (runs/closing-margins.rst up to the
+route, runs/closing-eco-route.rst from there), RTL of commit 8b9771c, judged by a whole `signoff run`; its timing and power rest on the
 SRAM's typical-only model with a 10% derate, so they are estimates where a path touches an SRAM.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | fail. Closing run, signoff: -45.11 ps, 81 of 32,326 endpoints, 1.465 ns in all (`table_request[140]_reg` into slice 3's queue 1 heads, whose clocks the ECO rounds moved 50 ps apart in its favour; a data path of about 1,000 ps); extracted before the ECO rounds -129.7 ps; at global route -32.8 ps. Same route without the useful skew: -119.89 ps, 247 endpoints, 6.49 ns | runs/closing-skew.rst, runs/closing-sized.rst |
-| hold at SS and FF | 8 ps uncertainty | fail. Closing run, signoff: -0.948 ps at FF (5 endpoints, 1.55 ps in all, a scan shift path in slice 3's queues); -46.1 ps before the ECO rounds. Without the useful skew: -0.256 ps | runs/closing-skew.rst, runs/closing-sized.rst |
-| registers on port paths | within 30 ps of the mean arrival | fail. Closing run: `clk` port registers 36.5 ps off the mean at SS (`u_merge_0.response_length[3]_reg`), 27.0 ps at TT, 28.7 ps at FF, by signoff's clocks check (its bar 50 ps, passed) and the own check (bar 30 ps, CLOCK FAIL); `ring_clk` 2.5 ps | runs/closing-skew.rst |
-| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | fail. Closing run: 0 hold buffers on SRAM inputs after the tree, 4 at global route and 4 on the final database; SRAM leads 43.8 to 141.3 ps at SS on the final database against the plan's band of 30 to 100 ps; SRAM clock pins at up to 481.8 ps of slew at SS (second closing build), which no check reads | runs/closing-skew.rst |
-| shift mode at 100 MHz | met | closing run, signoff: setup met at SS, TT and FF in mode shift; hold -0.948 ps at FF as in functional mode; SCAN PASS through all sixteen chains of the final netlist | runs/closing-skew.rst |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | fail. Closing run, signoff: -33.747 ps, 83 of 32,326 endpoints, 1.084 ns in all (`u_slice_2.u_subbank_3`'s read data into the slice result registers: that SRAM is clocked 50.3 ps after its registers at SS; next, `u_merge_3` on the `p3_rsp_ready` input budget); met at TT and FF; extracted before the ECO rounds -145.5 ps; at global route -14.4 ps. Previous closing run: -45.11 ps | runs/closing-eco-route.rst, runs/closing-margins.rst |
+| hold at SS and FF | 8 ps uncertainty | fail. Closing run, signoff, the same in both modes: -28.383 ps at FF (19 endpoints), -7.942 ps at TT and -8.359 ps at SS (2 endpoints each), all at SRAM pins: the inputs of `u_slice_2.u_subbank_3` and `u_slice_3.u_subbank_0`, clocked 50 to 65 ps after their registers, and at SS `u_slice_2.u_subbank_0`'s read data into `slice_result[271]_reg`. Previous closing run: -0.948 ps at FF | runs/closing-eco-route.rst |
+| registers on port paths | within 30 ps of the mean arrival | fail. Closing run, own clock check: `clk` port registers 34.4 ps off the mean at SS (`u_merge_0.response_length[3]_reg`), 26.2 ps at FF (CLOCK FAIL); `ring_clk` 2.7 ps. Signoff's clocks check passes (its bar 50 ps) | runs/closing-eco-route.rst |
+| SRAM input hold (review finding R10) | no delay buffers on the 2,760 SRAM inputs | fail. Closing run: 3 hold buffers on SRAM inputs on the final database (flow's count); SRAM leads -65.1 to 113.8 ps at SS against the plan's band of 30 to 100 ps: the first ECO round's clock slew repeaters put `u_slice_3.u_subbank_0` and `u_slice_2.u_subbank_3` 65.1 and 50.3 ps after their registers | runs/closing-eco-route.rst |
+| shift mode at 100 MHz | met | closing run, signoff: setup met at SS, TT and FF in mode shift; hold as in functional mode (above); SCAN PASS through all sixteen chains of the final netlist | runs/closing-eco-route.rst |
 | sustained rate, slowest port | at least 500 lookups per 1,000 cycles | 500 | bench `+test=workload` |
 | one lookup alone | at most 15 cycles | 15 (seven bins on one slice) | bench `+test=latency` |
-| starting utilization | 53% of the L | 53.2% of an L of 78,629 um2 in a 373.5 by 266.8 um die (99,625 um2, goal at most 100,100), closing run | runs/closing-skew.rst |
-| routability | detailed route converges | closing run: converged, 36,537 -> 0 violations in seven passes, 1 h 1 min on 8 threads, 37.2 GB; the first ECO round's route stopped twice on a pin without an access point and, on its third attempt, at 356 violations after 64 passes; the second round's 1,075 -> 0 in six passes, 35 min, 42.3 GB; signoff's routing check passes (0 rule violations, shorts or opens) | runs/closing-skew.rst, runs/closing-sized.rst |
-| DRC and LVS | no class of error beyond a stock block's | closing run, signoff: DRC and LVS pass (the kit has no LVS deck: wires traced to pins) | runs/closing-skew.rst |
-| SLVT share | at most 32% of cells | 13.2% (14,049 of 106,659 cells), closing run | runs/closing-skew.rst |
-| signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check and signoff's routing check), closing run | runs/closing-skew.rst |
-| static IR drop | at most 3% per rail | closing run, signoff: VDD 1.57% (11.0 mV at `u_slice_3.u_subbank_3`), VSS 1.73% (12.1 mV), feed points at the 50 um bump pitch; SRAM power is the specification's estimate, so the drop is an estimate | runs/closing-skew.rst |
-| slew | 0.32 ns | fail. Closing run, signoff: 97 pins over at SS (worst 0.442 ns at far loads in slice 1's queue 1), 97 at TT, 130 at FF, against 33, 41 and 68 without the useful skew, not yet traced; clock slew 87.9 ps at TT against 60 (98 of 14,636 clock pins; worst at a register that the useful skew moved). Fourth closing build: 96 slew pins over at SS with the same worst pin; clock slew 46.0 ps at TT, passed by signoff's clocks check | runs/closing-skew.rst, runs/closing-sized.rst, runs/closing-clock-slew.rst |
-| instances | about 50,000 (estimate) | 90,638 cells after synthesis, 106,659 on the closing run's final database (fillers and taps left out) | runs/closing-skew.rst |
-| bench coverage | 90% of lines and branches | passed in the closing run's sign-off | runs/closing-skew.rst |
-| mutants | 26 of 30, 14 of 20 in control logic | passed in the closing run's sign-off; four survivors in `lpm_merge` (runs/mutants-first.rst) | runs/closing-skew.rst |
-| RC correlation | 5% | fail on the closing run: R within 1% on M2 to M7; C off the fit by 10% on M2, 13% on M3, 8% on M4, 12% on M7; the placement estimate's clock wire 15% low in R and 9% in C. A table fitted on the first closing build took a build of its own to global route and is not in the flow (SRAM leads up to 155.6 ps there) | runs/closing-sized.rst, runs/closing-routed.rst |
-| slack correlation | each of the 200 worst setup endpoints at global route within 25 ps of its extracted slack | fail. Fifth closing build, before the ECO rounds, all 200 read by name: 155 within 25 ps, mean -15.5 ps, standard deviation 29.1 ps, correlation 0.317, the farthest `slice_result[248]_reg/D` 116.6 ps worse at extraction | runs/closing-margins.rst |
-| stage setup margins | placement, tree and global route each cover the mean loss of their 200 worst endpoints at the next stage | pass. Fifth closing build, all 200 read by name: placement loses 66.1 ps against its 275 ps margin, the tree 25.8 ps against 30 ps, global route 15.5 ps against 35 ps. Placement's repair reached 26.5 ps of slack, short of its margin | runs/closing-margins.rst |
+| starting utilization | 53% of the L | 53.2% of an L of 78,629 um2 in a 373.5 by 266.8 um die (99,625 um2), closing run (floorplan check) | runs/closing-eco-route.rst |
+| routability | detailed route converges | closing run: the route 36,485 -> 0 violations in seven passes, 1 h 14 min on 8 threads, 37.7 GB; the first ECO round's route 14,615 -> 0 in seven passes, 43 min, 42.2 GB, and the second's 8,206 -> 0 in seven, 42 min, 42.5 GB, each in one attempt; signoff's routing check passes | runs/closing-margins.rst, runs/closing-eco-route.rst |
+| DRC and LVS | no class of error beyond a stock block's | closing run, signoff: DRC and LVS pass (the kit has no LVS deck: wires traced to pins) | runs/closing-eco-route.rst |
+| SLVT share | at most 32% of cells | 13.4% (14,343 of 107,050 cells), closing run | runs/closing-eco-route.rst |
+| signal layers | M1 to M7 | routed wires on M2 to M7 only (floorplan check and signoff's routing check), closing run | runs/closing-eco-route.rst |
+| static IR drop | at most 3% per rail | closing run, signoff: VDD 1.57% (11.0 mV), VSS 1.73% (12.1 mV), feed points at the 50 um bump pitch; SRAM power is the specification's estimate, so the drop is an estimate | runs/closing-eco-route.rst |
+| slew | 0.32 ns | fail. Closing run, signoff, the same in both modes: 159 pins over at SS (worst 0.536 ns at far loads in slice 1's queue 1), 155 at TT, 171 at FF; not yet traced. Clock slew passes signoff's clocks check (16 of 16 items) | runs/closing-eco-route.rst |
+| instances | about 50,000 (estimate) | 90,638 cells after synthesis, 107,050 on the closing run's final database (fillers and taps left out) | runs/closing-eco-route.rst |
+| bench coverage | 90% of lines and branches | passed in the closing run's sign-off | runs/closing-eco-route.rst |
+| mutants | 26 of 30, 14 of 20 in control logic | passed in the closing run's sign-off; four survivors in `lpm_merge` (runs/mutants-first.rst) | runs/closing-eco-route.rst |
+| RC correlation | 5% | fail on the closing run (own check on its final database): C off the fit by 11% on M2, 13% on M3, 9% on M4, 6% on M5, 15% on M7; the placement estimate's clock wire 14% low in R and 8% in C. A table fitted on the first closing build took a build of its own to global route and is not in the flow (SRAM leads up to 155.6 ps there) | runs/closing-eco-route.rst, runs/closing-routed.rst |
+| slack correlation | each of the 200 worst setup endpoints at global route within 25 ps of its extracted slack | fail. Closing run, before the ECO rounds, all 200 read by name: 155 within 25 ps, mean -15.5 ps, standard deviation 29.1 ps, correlation 0.317, the farthest `slice_result[248]_reg/D` 116.6 ps worse at extraction | runs/closing-margins.rst |
+| stage setup margins | placement, tree and global route each get a margin set from the loss measured at the next stage, met on the final run | fail. Closing run, all 200 read by name: the margins cover the losses (placement 66.1 ps against 275 ps, the tree 25.8 against 30, global route 15.5 against 35; MARGIN CHECK PASS), but no stage's repair reached its margin: placement 26.5 ps of slack, the tree -3.0 ps, global route -14.4 ps | runs/closing-margins.rst |
 
 The instance count stays above the requirement's estimate. `LOOKUPS_IN_FLIGHT` is at the bottom of its range (12),
 and the plan's Size section says where the rest lies.
@@ -129,7 +117,7 @@ and the plan's Size section says where the rest lies.
   `scan-sim-fault`'s netlist (chains 3, 9 and 15) and the four-state check on `xcheck-fault`'s copy, all on this
   database (runs/first-full-pass.rst), and the clock check on `flow/clock_fault.tcl`'s copy of a tree
   (runs/first-pass-clocks.rst).
-- Hand-off views of the closing run's final database (runs/closing-routed.rst), as first built on the first full
+- Hand-off views of the first closing build's final database (runs/closing-routed.rst), as first built on the first full
   pass's (`make views`, runs/views-first.rst): GDS, abstract LEF,
   functional timing models at SS, TT and FF, netlist, SPEF and each mode's SDC. Each was read back by OpenROAD or
   OpenSTA (`make views-check`: the models' ports within their budgets at SS and FF, estimates, and OpenSTA's slack
@@ -183,6 +171,11 @@ and the plan's Size section says where the rest lies.
   closing run. Since commit 0b03d51 each next stage reads the 200 worst endpoints' slack by name, the slack
   correlation holds every one of them to 25 ps, and the margin table judges placement's margin too; `make
   checks-fault` (in CI) shows each check failing or stopping on six planted faults, one at a time (runs/closing-margins.rst).
+- ECO rounds on the closing run (runs/closing-eco-route.rst): each round routes every scan-enable net again with
+  its changed nets (commit 752bc87), and both rounds' routes converged in one attempt where the first round had
+  stopped three times on register SE pins without an access point (DRT-1231); the useful skew leaves the SDC's
+  reference register for the port budgets in place (commit edcd9f1), which took the final database from -188.9 ps
+  (1,932 hold buffers, most on port inputs) to -33.7 ps of setup.
 - Documents: the ring clock range (8 to 80 `clk` periods), the retry rule for busy answers, the reset entry windows
   with real delays, `CONTROL`'s reset value as read, and the hash named as a CRC on the CRC-32C polynomial, neither
   reflected nor inverted (interface, integration notes and plan).
@@ -210,70 +203,40 @@ and the plan's Size section says where the rest lies.
 ## Open items
 
 Each miss below stands in signoff/pending with its figure and cause; the figures are the closing run's
-(runs/closing-skew.rst) unless another run is named. Closure of the block is open (not signed off), and release
-1.0 waits for a closing run that signs off.
+(runs/closing-margins.rst up to the route, runs/closing-eco-route.rst from there) unless another run is named. Closure of the block is
+open (not signed off), and release 1.0 waits for a closing run that signs off.
 
-- Sign-off: SIGNOFF OPEN on the closing run; slack, clocks and electrical stay open there. Since the pending row
-  of clock slew is gone, a whole run on that closing run's database would now fail its clocks check. A whole run takes about
-  45 minutes at 11 jobs, and it cannot share the machine with a detailed route (37 to 42 GB).
-- Setup: -45.11 ps at SS (81 endpoints), from `table_request[140]_reg` into slice 3's queue 1 heads. The ECO
-  rounds' useful skew already moved the two clocks 50 ps apart in the path's favour; the data path is about
-  1,000 ps, 86 ps of it added at extraction on two long-wire buffers, and the capture register's own outputs have
-  24.2 ps left. Next in line: `u_merge_3`'s response registers on the `p3_rsp_ready` input budget (-35.7 ps),
-  port registers, which do not move. The ECO rounds' setup repair does not hold once routed (the resizer judges
-  the nets that it changes without their wires, `EST-0027`): the rounds read -24.5 and -36.9 ps after their
-  repairs, and the extractions -99.5 and -45.1 ps.
-- Hold: -0.948 ps at FF (5 endpoints), a scan shift path in slice 3's queues, after the second ECO round.
-- Clock slew: 87.9 ps at TT against 60 (98 clock pins); the worst is `table_request[140]_reg`, which the useful
-  skew hung on a tree net up to 80 um away without judging the new wire's slew. Without the useful skew: 79.4 ps,
-  94 pins. The fourth closing build traced them to long leaf wires of BUFx12 and BUFx8 drivers and repaired them
-  with repeaters in its ECO rounds: clock slew 46.0 ps at TT on its final database by signoff's clocks check, so
-  the pending row is gone. A build whose other figures sign off has yet to show it again: the ECO rounds with the
-  repair as the flow now makes it (commit 5436390) have not run.
-- Fourth closing build: the first ECO round's delay buffers, since taken out, put five SRAMs after their registers
-  (leads down to -98.4 ps at SS on its final database) and left hold -42.1 ps at SRAM inputs and setup -71.6 ps.
-  The next build runs the ECO rounds again from its route, whose database that build's folder holds.
-- Electrical: 97 slew misses at SS (worst 0.442 ns), 97 at TT and 130 at FF, against 33, 41 and 68 on the same
-  route without the useful skew; not yet traced.
-- SRAM clock branches: the branch buffer stands at the tree net's pin nearest the SRAM and drives the rest of the
-  wire; on the second closing build's final database `u_slice_0.u_subbank_2`'s buffer stands 219 um from its
-  clock pin, which sees 481.8 ps of slew at SS, and eleven of the twenty SRAM clock pins are over 100 ps. No check
-  of the flow or of signoff reads these pins' slew (signoff's clock slew check counts 14,636 of the 14,656 clock
-  pins). SRAM leads 43.8 to 141.3 ps at SS, past the plan's ceiling of 100 ps, with 4 hold buffers on SRAM inputs
-  against none for review finding R10. The ECO repeaters of the fourth closing build did not mend these pins:
-  eleven SRAM clock pins still read 66.8 to 193.2 ps at TT behind their repeaters, which legalization had moved up
-  to 90.6 um from the pins (the pins lie on the SRAMs' north edges, away from free rows), and a second
-  repeater in the second round moved each SRAM later. The branch buffer belongs at the SRAM's pin, where the tree
-  stage picks the SRAM's lead (`flow/sram_branch.tcl`), which needs a build from the tree stage.
-- Port registers: `clk` port registers 36.5 ps off their mean at SS; signoff's clocks check passes at its bar of
-  50 ps, the own check fails at its bar of 30 ps.
-- Fifth closing build (runs/closing-margins.rst): the first ECO round's route stopped three times, each on a new
-  register scan-enable pin without an access point (DRT-1231), and the stage failed, so the ECO rounds, the final
-  stage, the whole sign-off (`make signoff SIGNOFF_FLAGS=--record`) and the own checks on a final database were not
-  run. Retrying with the named net's wires destroyed does not converge. A rerun of the round at commit f0aa4e3
-  repeated it exactly and wrote its legalized database: the SE nets are unchanged and, for two of the three
-  registers, so is every cell within 1.5 um, and OpenROAD's pin access alone finds one access point on each pin
-  on both databases. The point goes missing inside the ECO's detailed route, whose cause is not yet traced. The pending rows' figures are still those of the closing run
-  above, whose database is not kept, so the hold rows, now keyed to FF in each mode as their reason gives, and the
-  slew row, which spans both modes, have not been judged by a signoff run in this form.
-- Correlation: RC CHECK FAIL (C 8 to 13% off the fit on M2, M3, M4 and M7, clock wire estimate 15% low in R) on the
-  route that the closing run shares with the second closing build, and the same on the fifth closing build's route
-  (a probe on its route database). SLACK CHECK FAIL on
-  the fifth closing build: 155 of the 200 worst global-route endpoints within 25 ps of their extracted slack, the
-  slice result registers behind the SRAMs up to 116.6 ps worse. The margin table passes there.
-- Placement margin: 275 ps was set from the margin table of the second closing build, which read placement's loss
-  over 43 of its 200 endpoints, those that lost most. Read by name on the fifth closing build the loss is 66.1 ps,
-  so by the rule the next build's placement margin is 70 ps. Placement's repair reaches 26.5 ps of slack, far short
-  of either.
-- The ECO rounds' route stops on pins of unchanged cells without an access point (DRT-1231): the first round took
-  three attempts, the most that the flow allows, and left 356 violations, which the second round cleared (on the
-  fourth closing build two attempts, 218 violations left for 60 passes). On the fifth closing build a third such
-  pin stopped the stage.
+- Sign-off: SIGNOFF FAIL on the closing run, failed: slack; open: electrical. With the pending rows as they now
+  stand, each failing slack and electrical item of that run has a row of its own.
+- SRAM clock branches, the cause of the worst setup and hold misses: the branch buffer stands at the tree net's
+  pin nearest the SRAM and drives a long wire to the SRAM's clock pin, which lies on the SRAM's north edge away
+  from free rows. The first ECO round's clock slew repair put repeaters in front of these pins and legalization
+  placed them where rows are free, which put `u_slice_3.u_subbank_0` 65.1 ps and `u_slice_2.u_subbank_3` 50.3 ps
+  after their registers at SS. Their read data sets the worst setup (-33.747 ps) and their inputs the worst hold
+  (-28.383 ps at FF); 3 hold buffers stand on SRAM inputs against none for review finding R10. The branch buffer
+  belongs at the SRAM's pin, where the tree stage picks the SRAM's lead (`flow/sram_branch.tcl`), which needs a
+  build from the tree stage.
+- Setup: -33.747 ps at SS (83 endpoints), as above; next in line `u_merge_3`'s response registers on the
+  `p3_rsp_ready` input budget. The ECO rounds' setup repair does not hold once routed (the resizer judges the nets
+  that it changes without their wires, `EST-0027`).
+- Hold: -28.383 ps at FF, -7.942 ps at TT and -8.359 ps at SS in both modes, at SRAM pins, as above.
+- Electrical: 159 slew misses at SS (worst 0.536 ns at far loads in slice 1's queue 1), 155 at TT and 171 at FF;
+  not yet traced.
+- Port registers: `clk` port registers 34.4 ps off their mean at SS by the own clock check (bar 30 ps).
+- Correlation: RC CHECK FAIL (C 6 to 15% off the fit on M2, M3, M4, M5 and M7, clock wire estimate 14% low in R) and
+  SLACK CHECK FAIL (155 of the 200 worst global-route endpoints within 25 ps of their extracted slack, the slice
+  result registers behind the SRAMs up to 116.6 ps worse).
+- Stage margins: placement 275 ps, tree 30 ps and global route 35 ps cover the losses measured on this build (66.1,
+  25.8 and 15.5 ps), but no stage's repair reaches its margin (placement 26.5 ps of slack, the tree -3.0 ps, global
+  route -14.4 ps). 275 ps was set from the second closing build's table, which read placement's loss over 43 of its
+  200 endpoints; read by name the loss is 66.1 ps, so by the plan's rule the next build's placement margin is 70 ps.
+- The clock slew repair can put a repeater in front of the SDC's reference register for the port budgets, which
+  would move every port budget by the repeater's delay within the round; neither round did so on the closing run.
 - Read again, a stage's database times up to 22 ps worse on port paths than the stage reported, because the SDC's
-  reference register for the port budgets is picked anew at each read.
-- Release run from a clean clone (about 6 hours with sign-off) not made. The views of the closing run are built,
-  read back (`make views views-check`) and pass `make views-fault`, but they are the views of a block that is not
-  signed off.
+  reference register for the port budgets is picked anew at each read, and the flow reads the SDC before the
+  parasitics, so its pick can differ from signoff's.
+- Release run from a clean clone (about 6 hours with sign-off) not made. The hand-off views were built and checked
+  on an earlier closing database (runs/closing-routed.rst), not on the closing run's.
 
 ## Documents
 
