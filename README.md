@@ -7,10 +7,10 @@ CRC on the CRC-32C polynomial, neither reflected nor inverted, into sixteen buck
 flat block on ASAP7 with a 1.0 GHz core clock, a 100 MHz register ring and twenty fakeram_256x128 macros, built by the
 project's own Yosys and OpenROAD Tcl flow.
 
-![routed block, signal wires on M2 to M7](runs/closing-skew.png)
+![routed block, signal wires on M2 to M7](runs/closing-eco-route.png)
 
 The closing run's routed block, signal wires on M2 to M7 over the SRAM outlines, with the notch at the north-east
-kept free (runs/closing-skew.rst).
+kept free (runs/closing-eco-route.rst).
 
 **Not signed off.** The closing run is the fifth closing build (RTL 8b9771c), built by `make flow` from an empty
 build folder: the stages up to the route with the flow of commit 0b03d51 (runs/closing-margins.rst), then the two
