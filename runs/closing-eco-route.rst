@@ -244,7 +244,9 @@ items, clock slew and the port registers' skew among them.
 
 The run was judged against the pending rows as they stood before it: their setup, hold-at-FF and slew rows named
 the previous closing run. Hold at SS and TT had no row, so the slack check reads FAIL. The pending rows now name
-this run's figures and causes, hold at SS and TT included.
+this run's figures and causes, hold at SS and TT included. ``signoff run --only slack,electrical`` on the same
+database with those rows (11 jobs, its own output folder) read ``OPEN slack 35 of 42 items passed`` and ``OPEN
+electrical 7 of 13 items passed`` (SIGNOFF PARTIAL, as for any run with ``--only``): each failing item has its row.
 
 Own checks (``make final-checks``) on the same database:
 

@@ -207,7 +207,8 @@ Each miss below stands in signoff/pending with its figure and cause; the figures
 open (not signed off), and release 1.0 waits for a closing run that signs off.
 
 - Sign-off: SIGNOFF FAIL on the closing run, failed: slack; open: electrical. With the pending rows as they now
-  stand, each failing slack and electrical item of that run has a row of its own.
+  stand, each failing slack and electrical item of that run has a row of its own: `signoff run --only
+  slack,electrical` on the same database reads both checks OPEN.
 - SRAM clock branches, the cause of the worst setup and hold misses: the branch buffer stands at the tree net's
   pin nearest the SRAM and drives a long wire to the SRAM's clock pin, which lies on the SRAM's north edge away
   from free rows. The first ECO round's clock slew repair put repeaters in front of these pins and legalization
